@@ -1,0 +1,385 @@
+.. ============================================================================
+.. specification.rst
+.. Delphinium-CDR block specification
+.. ============================================================================
+
+==============================
+Delphinium-CDR specification
+==============================
+
+1. Design
+=========
+
+Delphinium-CDR re-times a stored PAM4 waveform in the way a reference
+receiver would. Sample blocks arrive from the acquisition memory controller
+on the north edge and are held per lane in sample buffers. Each lane
+interpolates the stored waveform at a recovered phase, slices the result into
+PAM4 decisions, and feeds a timing loop that moves the phase. A merge sends
+every symbol's decision, interpolated sample and recovered phase to the eye
+and jitter engine on the south edge. The ASIC carries four copies of the
+block, one per input channel.
+
+The block is one flat level, ``delphinium_cdr``, in ASAP7 at 1.0667 GHz. The
+sizing parameter ``LANES`` is planned at 4. Each lane interleaves eight record
+segments with one loop context per segment and yields one symbol per cycle.
+
+The port-level behaviour and the register map are given in
+``doc/interface.rst``. This document gives the function, pipeline, memories,
+clocking, test structure, floorplan and power grid, and derives the main
+sizes and margins.
+
+2. Lane function
+================
+
+2.1 Segments
+------------
+
+A stored record is split by software into eight segments per lane. Segment
+``s`` of lane ``l`` is processed by loop context ``s`` of that lane. Each
+segment is supplied with its own sample stream by the acquisition memory
+controller, and emits exactly ``SPAN`` symbols. Its first ``OVERLAP`` symbols
+lie in the part of the record that the previous segment also covers, so they
+are marked as not settled. The controller chooses where each segment's
+stream starts, so that the settled symbols of consecutive segments join.
+
+2.2 Sample window
+-----------------
+
+Each segment owns a circular window of 256 samples in the lane's sample
+buffer, held as 32 words of eight samples. Word ``w`` (0 to 31) holds samples
+``8w`` to ``8w+7``, sample ``8w+k`` in bits ``8k+7:8k``. Even words are in the
+even bank and odd words in the odd bank, at bank address
+``{segment[2:0], w[4:1]}``. The window is filled in blocks of 32 samples
+(four words). Block ``b`` (0 to 7) of the window holds words ``4b`` to
+``4b+3``. The ``k``-th block returned for a segment since its start
+(counting from 0) holds samples ``32k`` to ``32k+31`` of the segment's stream
+and is written to block ``k mod 8``.
+
+2.3 Phase
+---------
+
+Each segment keeps a 24-bit phase. Bits 23:16 are the integer sample index
+``i`` in the 256-sample window, bits 15:0 the fraction. The interpolator uses
+the eight samples ``i`` to ``i+7`` (indices modulo 256) and coefficient phase
+``p = phase[15:9]``. At a segment's start its phase is the lane's
+``INIT_PHASE`` register.
+
+2.4 Interpolator
+----------------
+
+Coefficient word ``p`` (0 to 127) of the lane's coefficient RAM holds eight
+signed 8-bit taps, tap ``k`` in bits ``8k+7:8k``. Taps are in Q1.6 format
+(64 is unity gain). With samples ``x[k]`` (signed 8-bit) and taps
+``c[p][k]``, the interpolated sample is::
+
+    acc = sum over k = 0..7 of c[p][k] * x[i+k]          (19-bit signed)
+    y   = saturate_9((acc + 32) >>> 6)                     (9-bit signed)
+
+``>>>`` is an arithmetic shift right, and ``saturate_9`` clamps to the range
+-256 to 255.
+
+2.5 Slicer and timing-error detector
+------------------------------------
+
+Each lane has three thresholds ``T0 <= T1 <= T2`` and four decision levels
+``L0`` to ``L3``, all signed 9-bit. The decision is::
+
+    d = 0 if y < T0,  1 if y < T1,  2 if y < T2,  else 3
+
+The level error is ``e = y - L[d]`` (10-bit signed), with sign
+``es = sgn(e)`` in {-1, 0, +1}. The symbol sign is ``as = -1`` for ``d`` of 0
+or 1 and ``+1`` for 2 or 3. The sign-sign Mueller-Muller timing error of
+symbol ``n`` of a segment is::
+
+    ted(n) = es(n) * as(n-1) - es(n-1) * as(n)            (-2 to +2)
+
+The previous ``es`` and ``as`` are kept in the segment's context. Both are 0
+at the segment's start, so ``ted(0)`` is 0. The decision levels are separate
+from the thresholds, because a compressed eye has levels that are not the
+midpoints of its thresholds.
+
+2.6 Loop filter and phase update
+--------------------------------
+
+The loop has a proportional gain ``KP`` and an integral gain ``KI``, both
+16-bit unsigned. The integrator ``f`` is 20-bit signed and saturates. The
+nominal step ``STEP`` is 20-bit unsigned, in samples per symbol with 16
+fractional bits::
+
+    f(n+1)     = saturate_20(f(n) + ted(n) * KI)
+    phase(n+1) = (phase(n) + STEP + f(n+1) + ted(n) * KP) mod 2^24
+
+``f`` and ``ted * KP`` are sign-extended to 24 bits. A negative ``ted``
+means that the symbol was sampled late, so it moves the phase back.
+Software keeps ``STEP + f + ted * KP`` between 1 and 7 samples per symbol.
+Outside that range the window can skip a block, and the results are not
+defined.
+
+2.7 Symbol record
+-----------------
+
+Every symbol gives one 32-bit record.
+
+=========  =========  ==============================================
+Bits       Field      Value
+=========  =========  ==============================================
+31         valid      1 for a symbol
+30         settled    1 once the symbol index ``n >= OVERLAP``
+29:27      segment    segment number
+26:25      decision   ``d``
+24:16      sample     ``y``
+15:0       phase      ``phase(n)[23:8]``, the phase the symbol was taken at
+=========  =========  ==============================================
+
+2.8 Buffer occupancy and requests
+---------------------------------
+
+Each segment keeps a head block ``h`` (0 to 7), a count ``v`` of valid blocks
+(0 to 8) and a count ``r`` of blocks requested and not yet written (0 to 8).
+All three are 0 at the segment's start.
+
+* The segment may request a block while it is active and ``v + r < 8``.
+* A block is written to block ``(h + v) mod 8``. When both of its cycles
+  are written, ``v`` rises by one and ``r`` falls by one.
+* The window of symbol ``n`` is present when the blocks of samples ``i`` and
+  ``i+7`` both lie within the ``v`` blocks from ``h``, counted modulo 8.
+  A segment whose window is not present skips its slot: the slot gives no
+  record and the context is not changed.
+* After each update, when the new sample index lies outside block ``h``,
+  ``h`` advances by one and ``v`` falls by one.
+
+A block is therefore never written to a block that the segment can still
+read, and a read never meets a write on one bank address.
+
+2.9 Lane states
+---------------
+
+A lane is idle, running or draining.
+
+=========  ===================================================================
+State      Behaviour
+=========  ===================================================================
+idle       No requests, no symbols. Coefficients may be written and read, and
+           BIST may run.
+running    Segments request blocks and emit symbols. A segment that has
+           emitted ``SPAN`` symbols is finished and stops requesting.
+draining   Entered when software stops the lane, or when every segment has
+           finished. No new requests are issued and no symbols are emitted.
+           Returned blocks are taken and dropped. The lane turns idle when no
+           request is outstanding and the pipeline is empty.
+=========  ===================================================================
+
+A start is accepted only in idle, and a lane that finished sets its done
+flag. A stop that is still draining keeps old returns out of the next run,
+because a restarted segment can only see blocks that it requested after its
+start.
+
+3. Lane pipeline
+================
+
+Each lane visits its eight segments in a fixed rotation, one a cycle, so a
+segment returns to the pipeline every eighth cycle. The recursion from the
+phase register through the interpolator, slicer and loop filter back to the
+phase register therefore has exactly eight cycles.
+
+=====  ===================================================================
+Stage  Work
+=====  ===================================================================
+P0     read the segment's context, check the window, form the bank word
+       addresses, byte offset and coefficient phase, drive the macros
+P1     bank and coefficient reads, select the eight samples from sixteen
+P2     eight 8 x 8 signed partial-product arrays to carry-save form
+P3     one compressor tree over the eight products to one carry-save pair
+P4     the carry-propagate add, rounding and saturation to 9 bits
+P5     slicer, level error and its sign, timing error
+P6     integrator and phase update
+P7     write the context back, present the record to the merge
+=====  ===================================================================
+
+The pipeline advances when the merge can take a record (``advance``) and is
+held otherwise. The lane's datapath clock gate is enabled by ``advance`` or
+by the synchronized reset. The macros are on the ungated clock. A read is
+issued only in an advancing cycle, and the registers that take the read data
+load in the cycle after each read, stall or not.
+
+4. Memories
+===========
+
+Each lane holds three macros: two ``fakeregfile_128x64`` sample banks (even
+and odd words) and one ``fakeram7_128x64`` coefficient RAM. They are reached
+through the wrappers ``cdr_sram_1r1w`` and ``cdr_sram_1rw``, which hold the
+BIST multiplexers. The write mask of the banks is tied to all ones. Their
+Liberty is typical only, so their timing and power are estimates and carry
+the 10% derate.
+
+=================================  ====================  ============  ===================
+Instance (lane l)                  Macro                 Size (um)     Use
+=================================  ====================  ============  ===================
+``u_lane[l].u_buffer.u_even``      fakeregfile_128x64    8.36 x 33.6   even sample words
+``u_lane[l].u_buffer.u_odd``       fakeregfile_128x64    8.36 x 33.6   odd sample words
+``u_lane[l].u_coef.u_ram``         fakeram7_128x64       16.72 x 21.6  coefficient phases
+=================================  ====================  ============  ===================
+
+A 256-bit block is written to the banks in two cycles: words ``4b`` and
+``4b+1`` in the first, ``4b+2`` and ``4b+3`` in the second. Each lane writes
+at most one block every two cycles.
+
+The March C- engine ``cdr_mbist`` of each lane tests its three macros in
+parallel with solid and checkerboard backgrounds::
+
+    up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+
+The run takes about 2,600 ``core_clk`` cycles. BIST overwrites samples and
+coefficients, so software reloads the coefficients afterwards.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+=============  ================================  ===========  ==============
+Clock port     Domain                            Period       Shift period
+=============  ================================  ===========  ==============
+``core_clk``   lanes, buffers, merge, registers  0.9375 ns    10 ns
+``ahb_hclk``   AHB-Lite slave, bridge half       2.5 ns       10 ns
+``jtag_tck``   TAP and its data registers        20 ns        10 ns
+=============  ================================  ===========  ==============
+
+The three clocks are asynchronous in every mode except scan shift, where the
+tester drives all three at 100 MHz and they are timed together.
+
+5.2 Resets
+----------
+
+All resets are active-low asynchronous inputs. ``core_rst_n`` and
+``ahb_hresetn`` pass through two-flop reset synchronizers and act
+synchronously, because ASAP7's scan flops have no asynchronous clear. The
+synchronized core reset is ORed into every functional clock-gate enable, so
+that it reaches registers behind a closed gate. ``jtag_trst_n`` clears the TAP
+controller, instruction register and update registers asynchronously, as
+IEEE 1149.1 requires, through ``DFFASRHQNx1`` flops behind scan multiplexers.
+In ``scan_mode`` each synchronized reset is replaced by its pin and the
+asynchronous clear is held inactive.
+
+The minimum lengths below cover the reset synchronizer, the clock-gate latch
+and one gated edge, the other domain's view of the reset through its own
+synchronizer, and the return of the cleared bridge toggle.
+
+================  ===========================================  ==============================
+Reset             Minimum length                               Clocks that must run
+================  ===========================================  ==============================
+``core_rst_n``    24 ``core_clk`` cycles and 9 ``ahb_hclk``     ``core_clk``, ``ahb_hclk``
+``ahb_hresetn``   9 ``ahb_hclk`` cycles and 24 ``core_clk``     ``ahb_hclk``, ``core_clk``
+``jtag_trst_n``   one ``jtag_tck`` period (20 ns)              none for the TAP's own clear
+================  ===========================================  ==============================
+
+A reset of one domain alone has these effects.
+
+* ``core_rst_n``: every lane turns idle, and contexts, buffer occupancy,
+  ingress, merge and every register of the map return to their reset
+  values. Macro contents are kept. The BIST engines stop and their status
+  clears. Both halves of the AHB bridge are held in reset, so AHB accesses
+  get an ERROR response until both halves are out of reset. The TAP is not
+  affected, and a BIST request already high at the TAP is acknowledged
+  without starting BIST.
+* ``ahb_hresetn``: the AHB slave and both bridge halves reset. Core
+  registers and lanes keep running. An access that the core had already
+  executed keeps its effect, and no access is replayed or invented.
+* ``jtag_trst_n``: the TAP enters Test-Logic-Reset, the instruction register
+  holds IDCODE, and the BIST request falls. A BIST run already started in the
+  core goes on to its end.
+
+No port accepts a transfer while the logic behind it is in reset:
+``smp_ready``, ``smp_req_valid`` and ``sym_valid`` are low during the core
+reset, and AHB transfers are answered with ERROR until both halves are out
+of reset.
+
+5.3 Modes
+---------
+
+=========  ==================  =============  ===========  =================================
+Mode       Clocks              ``scan_mode``  ``scan_en``  Purpose
+=========  ==================  =============  ===========  =================================
+func       functional periods  0              0            normal operation
+shift      all at 10 ns        1              1            scan shift at 100 MHz
+capture    functional periods  1              0            launch-on-capture at speed
+bist       functional periods  0              0            March BIST on the macros
+=========  ==================  =============  ===========  =================================
+
+Setup closes at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF. The
+clock uncertainty is 28 ps for setup and 10 ps for hold on every clock in
+every mode.
+
+6. Control and crossings
+========================
+
+The AHB-Lite slave runs on ``ahb_hclk`` and hands each access to the
+register block in the core domain through a request and acknowledge bridge.
+Every register lives in the core domain. The map is in ``doc/interface.rst``.
+
+=================  =============  ====================================  ====================
+From               To             Signals                               Scheme
+=================  =============  ====================================  ====================
+``ahb_hclk``       ``core_clk``   bridge request toggle                 2-flop synchronizer
+``ahb_hclk``       ``core_clk``   held address, write data, write flag  qualified
+``core_clk``       ``ahb_hclk``   acknowledge toggle, core reset state  2-flop synchronizer
+``ahb_hclk``       ``core_clk``   AHB reset state                       2-flop synchronizer
+``core_clk``       ``ahb_hclk``   held read data and error              qualified
+``jtag_tck``       ``core_clk``   BIST request level and macro mask     synchronizer, qualified
+``core_clk``       ``jtag_tck``   BIST acknowledge, done, fail flags    synchronizer, qualified
+=================  =============  ====================================  ====================
+
+Each bridge half is held in reset while either reset is asserted, using the
+other domain's reset state carried by a synchronizer, so a reset of one side
+alone can neither replay the last held access nor invent one.
+
+The BIST start is a four-phase handshake. The TAP raises the request level
+with the macro mask held, the core answers with its acknowledge level, the
+TAP then lowers the request, and the core lowers the acknowledge. The core
+starts BIST only on a request that it has seen low since its own reset, and
+only while every lane is idle. A request that it refuses is acknowledged
+and flagged as rejected.
+
+7. Test
+=======
+
+Every flop is on one of 16 scan chains, balanced within eight flops and
+ordered by placement. Plain flops are swapped for ``SDFHx1`` after the
+floorplan. The chains are stitched after the first global placement, with a
+``DLLx1`` lockup latch wherever a chain passes from one clock domain to
+another. No chain ends on the first stage of a synchronizer. ``SDFH`` has
+only a QN output, so a chain inverts at each flop.
+
+Clock gates are ``ICGx*`` cells behind ``cdr_clock_gate``, one for each
+lane's datapath and one for each BIST engine, with the test enable on
+``scan_en``. ``scan_en``, ``scan_mode``, BIST control and coefficient write
+data get buffer trees along the strip.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+Its instructions are in ``doc/interface.rst``.
+
+8. Size
+=======
+
+The estimate per unit, before scan and timing repair, is below. It is
+corrected from the first synthesis.
+
+============================================================  =======  =======
+Unit                                                          Cells    Flops
+============================================================  =======  =======
+Interpolator (per lane)                                       5,500    700
+Segment contexts, slicer and loop filter (per lane)           2,800    900
+Sample buffer control and holding FIFO (per lane)             2,000    700
+Lane control, BIST engine, SRAM wrappers (per lane)           1,600    300
+Four lanes                                                    47,600   10,400
+Ingress, merge, AHB, bridge, registers, TAP, BIST control     5,000    2,000
+Block                                                         52,600   12,400
+============================================================  =======  =======
+
+9. Floorplan and power
+======================
+
+The outline is a strip four times as long as it is wide, between the
+acquisition memory controller on the north long edge and the eye engine on
+the south long edge. Starting utilization is 54%.
