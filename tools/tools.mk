@@ -1,0 +1,87 @@
+# ==============================================================================
+# tools.mk
+# Tool commands and options for the build
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Executables
+# ------------------------------------------------------------------------------
+
+SYNTH_TOOL  ?= gatesyn
+PNR_TOOL    ?= laypnr
+SIM_TOOL    ?= poppy
+EQUIV_TOOL  ?= eqcheck
+
+TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1) \
+                $(shell $(PNR_TOOL) --version 2>/dev/null | head -1) \
+                $(shell $(EQUIV_TOOL) --version 2>/dev/null | head -1)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH_EFFORT   ?= medium
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*
+
+# The script takes its inputs from the environment.
+SYNTH_RUN = SYNTH_TOP='$(TOP)' \
+            SYNTH_SOURCES='$(RTL_FILES)' \
+            SYNTH_SDC='$(SYNTH_SDC)' \
+            SYNTH_NETLIST='$(SYNTH_NETLIST)' \
+            SYNTH_STAGES='$(SYNTH_STAGES)' \
+            SYNTH_REPORTS='$(REPORT_DIR)' \
+            SYNTH_STDCELL_LIBS='$(SLOW_LIBS)' \
+            SYNTH_MACRO_LIBS='$(MACRO_LIBS)' \
+            SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+            SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+            SIGNOFF_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
+            THREADS='$(THREADS)' \
+            $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# ------------------------------------------------------------------------------
+# Place and route
+# ------------------------------------------------------------------------------
+
+# Each layout stage is one script of flow/, read with OpenROAD's command line:
+# $(call pnr_run,SCRIPT,LOG)
+pnr_run = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+SIM_SEED    ?= 1
+SIM_OPTIONS ?=
+SIM_RUN      = $(SIM_TOOL) sim $(SIM_OPTIONS) -f $(SIM_FILELIST) --top $(SIM_TOP) --seed $(SIM_SEED)
+BENCH_RUN    = $(SIM_TOOL) sim $(SIM_OPTIONS) -f $(BENCH_FILELIST) --top $(BENCH_TOP) --seed $(SIM_SEED)
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+EQUIV_WALL_S     ?= 3600
+EQUIV_CLOCKS     ?= core_clk ahb_hclk jtag_tck
+EQUIV_CONSTANTS  ?= scan_en=0
+EQUIV_SCAN_PORTS ?= scan_out
+
+# Reference: the RTL as word-level cells, without the scan outputs.
+EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) \
+                  $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+                  $(addprefix --remove-port ,$(EQUIV_SCAN_PORTS)) \
+                  --threads $(THREADS) \
+                  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
+
+EQUIV_JOB = tools/eqcheck_job.py
+EQUIV_RUN = EQUIV_DIR='$(EQUIV_DIR)' \
+            EQUIV_TOP='$(TOP)' \
+            EQUIV_NETLIST='$(EQUIV_NETLIST)' \
+            EQUIV_STAGES='$(EQUIV_STAGES)' \
+            EQUIV_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
+            EQUIV_CLOCKS='$(EQUIV_CLOCKS)' \
+            EQUIV_CONSTANTS='$(EQUIV_CONSTANTS)' \
+            EQUIV_SCAN_PORTS='$(EQUIV_SCAN_PORTS)' \
+            EQUIV_WALL_S='$(EQUIV_WALL_S)' \
+            THREADS='$(THREADS)' \
+            EQUIV_TOOL='$(EQUIV_TOOL)' \
+            python3 $(EQUIV_JOB)
