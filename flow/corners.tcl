@@ -1,0 +1,145 @@
+# ==============================================================================
+# corners.tcl
+# Corners, modes and wire values of timed stages
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+
+set flow_dir    $project_root/flow
+set project_dir $project_root
+set rcx_rules   $platform_dir/rcx_patterns.rules
+
+# corner name and library process tag
+set corner_process {
+    slow    SS
+    fast    FF
+    typical TT
+}
+
+proc corner_libraries {corner} {
+    corner_libs [dict get $::corner_process $corner]
+}
+
+# The macro views are shared by every corner and are read once.
+proc read_corners {corners} {
+    set ::corners $corners
+    set files {}
+    foreach corner $corners { lappend files {*}[corner_libraries $corner] }
+    foreach file [lsort -unique $files] { read_liberty $file }
+}
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# Each of MODES is read from SDC_DIR as MODE.sdc.
+proc mode_files {} {
+    set files {}
+    foreach mode [env_or MODES {func shift capture bist}] {
+        lappend files $mode [file join [env_or SDC_DIR $::project_dir/constraints] $mode.sdc]
+    }
+    return $files
+}
+
+proc read_modes {} {
+    set ::modes {}
+    foreach {mode file} [mode_files] {
+        set ::env(SIGNOFF_MODE) $mode
+        read_sdc_checked $file -mode $mode
+        lappend ::modes $mode
+    }
+}
+
+# One scene per mode and corner; spef maps a corner to a name of read_spef -name.
+proc define_scenes {{spef {}}} {
+    foreach mode $::modes {
+        foreach corner $::corners {
+            set parasitics {}
+            if {[dict exists $spef $corner]} { set parasitics [list -spef [dict get $spef $corner]] }
+            define_scene ${mode}_$corner -mode $mode \
+                -liberty [corner_libraries $corner] {*}$parasitics
+        }
+    }
+}
+
+proc propagate_clocks {} {
+    foreach mode $::modes {
+        set_mode $mode
+        foreach clock [all_clocks] {
+            if {![$clock is_virtual]} { set_propagated_clock $clock }
+        }
+    }
+    set_mode [lindex $::modes 0]
+}
+
+# ------------------------------------------------------------------------------
+# Wire values
+# ------------------------------------------------------------------------------
+
+# M8 and M9 have no resistance in the platform, which stops power analysis.
+proc set_wire_values {} {
+    set_parasitics
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# ------------------------------------------------------------------------------
+# Design load
+# ------------------------------------------------------------------------------
+
+proc load_design {database tree_built {spef {}}} {
+    read_db $database
+    read_corners [env_or CORNERS {slow fast}]
+    set ::clock_tree_built $tree_built
+    read_modes
+    define_scenes $spef
+    set_wire_values
+    if {$tree_built} { propagate_clocks }
+}
+
+proc report_scenes {title} {
+    puts "==== $title"
+    foreach mode $::modes {
+        foreach corner $::corners {
+            puts "---- ${mode}_$corner"
+            report_checks -scene ${mode}_$corner -path_delay min_max -format end -group_path_count 1
+        }
+    }
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
+}
+
+proc worst_slack {kind} {
+    with_output_to_variable text { report_worst_slack -$kind -digits 3 }
+    if {[scan [lindex [split [string trim $text] \n] end] "worst slack %*s %f" slack] == 1} { return $slack }
+    error "no $kind slack in: $text"
+}
+
+proc write_stage {database} {
+    write_db $database
+    write_def [file rootname $database].def
+}
+
+# ------------------------------------------------------------------------------
+# GDS merge
+# ------------------------------------------------------------------------------
+
+proc merge_gds {database} {
+    set gds_files [lmap lef $::cell_lefs {
+        regsub {/lef/(.*)_1x_(.*)\.lef$} $lef {/gds/\1_\2.gds}
+    }]
+    set command [list [env_or PYTHON_EXE python3] $::flow_dir/merge_gds.py \
+        --def   [file rootname $database].def \
+        --out   [file rootname $database].gds \
+        --tech  $::platform_dir/KLayout/asap7.lyt \
+        --allow-empty [env_or GDS_ALLOW_EMPTY {fake.*}]]
+    foreach file [concat [list $::tech_lef] $::cell_lefs $::macro_lefs] { lappend command --lef $file }
+    foreach file $gds_files { lappend command --gds $file }
+    puts [exec {*}$command 2>@1]
+}

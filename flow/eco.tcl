@@ -1,0 +1,140 @@
+# ==============================================================================
+# eco.tcl
+# Timing ECO round on the routed block
+# ==============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+# ------------------------------------------------------------------------------
+# Design and sign-off parasitics
+# ------------------------------------------------------------------------------
+
+# ECO_SPEF maps each corner to sign-off's parasitics file; without it the
+# layout is extracted here.
+set spef_files [env_or ECO_SPEF {}]
+read_db [stage_db in 6_final.odb]
+read_corners [env_or CORNERS {slow fast}]
+set ::clock_tree_built 1
+read_modes
+set spef_names {}
+foreach corner $corners {
+    if {![dict exists $spef_files $corner]} continue
+    read_spef -name signoff_$corner [dict get $spef_files $corner]
+    dict set spef_names $corner signoff_$corner
+}
+define_scenes $spef_names
+set_wire_values
+propagate_clocks
+if {![dict size $spef_names]} { extract_parasitics -ext_model_file $rcx_rules }
+report_scenes "before the ECO"
+
+set block      [ord::get_db_block]
+set out_db     [stage_db out 7_eco.odb]
+set report_dir $reports_dir
+set stage      [file rootname [file tail $out_db]]
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+remove_fillers
+
+proc cell_state {block} {
+    set state {}
+    foreach inst [$block getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+    return $state
+}
+
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    }
+    return $pins
+}
+
+set cells_before [cell_state $block]
+set pins_before  [net_pins $block]
+
+global_route -start_incremental
+
+# ECO_TCL holds hand edits; otherwise the round repairs timing.
+if {[env_or ECO_TCL ""] ne ""} {
+    source $::env(ECO_TCL)
+} else {
+    repair_timing -setup -setup_margin [env_or SETUP_MARGIN 0]
+    repair_timing -hold  -hold_margin  [env_or HOLD_MARGIN 5]
+}
+
+# Cells that kept their master and place are locked, so that only new and
+# resized cells move in legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    lassign [dict get $cells_before $name] master location status
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
+    if {$status ni {PLACED}} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# ------------------------------------------------------------------------------
+# Touched nets
+# ------------------------------------------------------------------------------
+
+set touched {}
+set pins_after [net_pins $block]
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 0 1] eq $state} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
+
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Route, fill and write
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc $report_dir/${stage}_route_drc.rpt -verbose 1
+
+filler_placement [env_or FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}]
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+detailed_route -check_only -output_drc $report_dir/${stage}_drc.rpt
+
+write_stage $out_db
+write_verilog [file rootname $out_db].v
+
+merge_gds $out_db
+
+extract_parasitics -ext_model_file $rcx_rules
+report_scenes "after the ECO"

@@ -1,0 +1,130 @@
+# ==============================================================================
+# place.tcl
+# Timing-driven placement, scan stitching and legalization
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db [stage_db in 2_pdn.odb]
+read_slow_libs
+read_sdc_checked $sdc_file
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set out_db    [stage_db out 3_place.odb]
+set stage_dir [file dirname $out_db]
+
+# ==============================================================================
+# Global placement
+# ==============================================================================
+
+# The start is 54% full, so a target just above it spreads logic under the
+# macros instead of packing it against the pins.
+set place_density 0.62
+global_placement -timing_driven -routability_driven -density $place_density
+
+write_db  $stage_dir/3_1_global.odb
+write_def $stage_dir/3_1_global.def
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+
+set scan_stitched [source_hook scan_stitch.tcl]
+
+# ==============================================================================
+# Repair and legalization
+# ==============================================================================
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+
+# Repair buffers join the supply nets like every other cell.
+global_connect
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+estimate_parasitics -placement
+set timing_report $reports_dir/3_place_timing.rpt
+report_worst_slack -max > $timing_report
+report_tns >> $timing_report
+report_worst_slack -min >> $timing_report
+report_checks -path_delay max -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_checks -path_delay max -group_path_count 400 -format end -digits 1 \
+    > $reports_dir/3_place_endpoints.rpt
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+# Each failed check is listed and the stage ends with an error once the
+# files are written, so that the layout can still be looked at.
+set failures {}
+
+if {[catch { check_placement -verbose } message]} {
+    lappend failures "placement: $message"
+}
+
+foreach net {VDD VSS} {
+    if {[catch { check_power_grid -net $net -error_file $reports_dir/3_place_$net.rpt } message]} {
+        lappend failures "power grid of $net: $message"
+    }
+}
+
+# The timer counts an endpoint that only a set_max_delay bounds as open, so
+# each candidate is asked for a constrained path of its own. Without the scan
+# step the scan inputs stay open and are left out.
+set block [ord::get_db_block]
+with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
+set unconstrained {}
+foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Warning:* $name]} continue
+    set split [string last / $name]
+    set inst  [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$split < 0 || $inst eq "NULL"} {
+        set pin [get_ports -quiet $name]
+        if {$pin eq ""} { error "unconstrained endpoint $name is neither a pin nor a port" }
+    } else {
+        set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+        if {!$scan_stitched && [string match */SI $name] && [$iterm getNet] eq "NULL"} continue
+        set pin [sta::db_to_sta_pin $iterm]
+    }
+    with_output_to_variable path { report_checks -to $pin -format end -digits 1 }
+    if {![regexp {\((MET|VIOLATED)\)} $path]} { lappend unconstrained $name }
+}
+set stream [open $reports_dir/3_place_unconstrained.rpt w]
+puts $stream [join $unconstrained \n]
+close $stream
+puts "unconstrained endpoints: [llength $unconstrained]"
+if {[llength $unconstrained]} {
+    lappend failures "[llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
+}
+
+write_db  $out_db
+write_def [file rootname $out_db].def
+
+if {[llength $failures]} {
+    puts "ERROR: [join $failures {; }]"
+    exit 1
+}
+
+# ==============================================================================
+# Congestion
+# ==============================================================================
+
+# A trial global route for the congestion estimate, never saved
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -allow_congestion -verbose \
+    -congestion_report_file $reports_dir/3_place_congestion.rpt
