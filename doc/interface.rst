@@ -172,7 +172,8 @@ Offset   Name          Access  Fields
 0x30     SPAN          RW      [15:0] symbols per segment
 0x34     OVERLAP       RW      [15:0] symbols per segment marked not settled
 0x38     SKIPS         RO      [15:0] slots skipped by an active segment for want of
-                               samples, saturating; cleared at start
+                               samples after the start-up fill, saturating;
+                               cleared at start
 0x3C     SYMBOLS       RO      [23:0] records emitted since the last start
 =======  ============  ======  =========================================================
 

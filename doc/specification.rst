@@ -161,8 +161,10 @@ State      Behaviour
 =========  ===================================================================
 idle       No requests, no symbols. Coefficients may be written and read, and
            BIST may run.
-running    Segments request blocks and emit symbols. A segment that has
-           emitted ``SPAN`` symbols is finished and stops requesting.
+running    Segments request blocks. Once every unfinished segment holds
+           eight blocks, the lane issues its first slot, and from then on
+           segments emit symbols. A segment that has emitted ``SPAN``
+           symbols is finished and stops requesting.
 draining   Entered when software stops the lane, or when every segment has
            finished. No new requests are issued and no symbols are emitted.
            Returned blocks are taken and dropped. The lane turns idle when no
@@ -170,7 +172,10 @@ draining   Entered when software stops the lane, or when every segment has
 =========  ===================================================================
 
 A start is accepted only in idle, and a lane that finished sets its done
-flag. A stop that is still draining keeps old returns out of the next run,
+flag. The fill after a start lets 32 segments share one request channel
+without losing slots once symbols flow. Slots during the fill are not
+skips. A skip is counted only for a slot of a filled, running lane whose
+segment's window is not present. A stop that is still draining keeps old returns out of the next run,
 because a restarted segment can only see blocks that it requested after its
 start.
 
@@ -212,13 +217,15 @@ BIST multiplexers. The write mask of the banks is tied to all ones. Their
 Liberty is typical only, so their timing and power are estimates and carry
 the 10% derate.
 
-=================================  ====================  ============  ===================
-Instance (lane l)                  Macro                 Size (um)     Use
-=================================  ====================  ============  ===================
-``u_lane[l].u_buffer.u_even``      fakeregfile_128x64    8.36 x 33.6   even sample words
-``u_lane[l].u_buffer.u_odd``       fakeregfile_128x64    8.36 x 33.6   odd sample words
-``u_lane[l].u_coef.u_ram``         fakeram7_128x64       16.72 x 21.6  coefficient phases
-=================================  ====================  ============  ===================
+The wrapper instances are listed below. Each holds its macro as ``u_macro``.
+
+==========================================  ====================  ============  ===================
+Wrapper instance (lane l)                   Macro                 Size (um)     Use
+==========================================  ====================  ============  ===================
+``u_lane[l].u_lane.u_buffer.u_even``        fakeregfile_128x64    8.36 x 33.6   even sample words
+``u_lane[l].u_lane.u_buffer.u_odd``         fakeregfile_128x64    8.36 x 33.6   odd sample words
+``u_lane[l].u_lane.u_coef.u_ram``           fakeram7_128x64       16.72 x 21.6  coefficient phases
+==========================================  ====================  ============  ===================
 
 A 256-bit block is written to the banks in two cycles: words ``4b`` and
 ``4b+1`` in the first, ``4b+2`` and ``4b+3`` in the second. Each lane writes
@@ -259,8 +266,9 @@ synchronized core reset is ORed into every functional clock-gate enable, so
 that it reaches registers behind a closed gate. ``jtag_trst_n`` clears the TAP
 controller, instruction register and update registers asynchronously, as
 IEEE 1149.1 requires, through ``DFFASRHQNx1`` flops behind scan multiplexers.
-In ``scan_mode`` each synchronized reset is replaced by its pin and the
-asynchronous clear is held inactive.
+In ``scan_mode`` each synchronized reset also follows its pin, so that test
+can assert it, and the last synchronizer stage, which is on a chain, is
+loaded with 0. The asynchronous clear of the TAP is held inactive.
 
 The minimum lengths below cover the reset synchronizer, the clock-gate latch
 and one gated edge, the other domain's view of the reset through its own
@@ -362,24 +370,171 @@ Its instructions are in ``doc/interface.rst``.
 8. Size
 =======
 
-The estimate per unit, before scan and timing repair, is below. It is
-corrected from the first synthesis.
+8.1 Lane count
+--------------
+
+``LANES`` is set to 4. The first synthesis of the full design gave 45,472
+cells and 12 macros at four lanes, against the requirement's estimate of
+about 50,000 instances and 12 macros. The lane count is chosen by the sum of
+the relative errors in instances and in macros.
+
+=======  ==========  =======  ===============  ============  ===========
+Lanes    Instances   Macros   Instance error   Macro error   Sum
+=======  ==========  =======  ===============  ============  ===========
+4        45,472      12       9.1%             0%            9.1%
+3        about 38,200  9      23.6%            25%           48.6%
+=======  ==========  =======  ===============  ============  ===========
+
+The three-lane count is the four-lane count less one lane's cells.
+
+8.2 Cells by unit
+-----------------
+
+The planned size is corrected to the first synthesis, before scan and timing
+repair. Gates are counted with the register that they feed, so a unit's count
+includes its share of the shared logic. The per-lane rows are lane 0's, and
+the lanes differ by under 2%. Synthesis keeps every register.
 
 ============================================================  =======  =======
 Unit                                                          Cells    Flops
 ============================================================  =======  =======
-Interpolator (per lane)                                       5,500    700
-Segment contexts, slicer and loop filter (per lane)           2,800    900
-Sample buffer control and holding FIFO (per lane)             2,000    700
-Lane control, BIST engine, SRAM wrappers (per lane)           1,600    300
-Four lanes                                                    47,600   10,400
-Ingress, merge, AHB, bridge, registers, TAP, BIST control     5,000    2,000
-Block                                                         52,600   12,400
+Interpolator (per lane)                                       2,479    436
+Segment contexts (per lane)                                   1,455    515
+Slicer and loop filter (per lane)                             1,231    148
+Sample buffer control (per lane)                              1,065    174
+Lane control, BIST engine, coefficient store (per lane)       1,009    204
+Four lanes                                                    28,854   5,908
+Ingress with the holding FIFOs                                8,342    2,620
+Registers                                                     3,925    955
+Merge                                                         992      259
+AHB slave, bridge, TAP, BIST control, reset synchronizers     1,110    339
+Port and shared gates                                         2,249    0
+Block                                                         45,472   10,081
 ============================================================  =======  =======
+
+The holding FIFOs are larger than planned (two 256-bit blocks per lane) and
+the interpolator smaller, because its products stay in carry-save form.
 
 9. Floorplan and power
 ======================
 
+9.1 Outline
+-----------
+
 The outline is a strip four times as long as it is wide, between the
 acquisition memory controller on the north long edge and the eye engine on
-the south long edge. Starting utilization is 54%.
+the south long edge. It is sized at 54% starting utilization: standard cells
+with the growth of every plain flop to its scan flop, taps and macros, over
+the core. The core sits 1.08 um inside the die on every side.
+
+===============================  ===================================
+Figure                           Value
+===============================  ===================================
+Cell area at synthesis           6,628 um2
+Growth to scan flops             733 um2 (10,057 flops)
+Macro area                       3,692 um2 (12 macros)
+Core                             290.52 x 71.01 um, 20,630 um2
+Die                              292.68 x 73.17 um, 21,415 um2
+Aspect                           4.00
+Utilization at the floorplan     54.1%
+===============================  ===================================
+
+9.2 Placement of units
+----------------------
+
+The west end holds a control column of 26.2 um for the AHB-Lite slave,
+bridge, registers, TAP, BIST control and reset synchronizers, beside their
+pins. The four lanes follow as tiles of 66.1 um, lane 0 nearest the west.
+In each tile the three macros stand in a band whose top lies 20 rows below
+the north core edge, so that the ingress registers and the request arbiter
+run in a row above it. The datapath fills the 33 um below the band, and the
+merge's output registers run along the south edge.
+
+An even lane runs, from west to east, coefficient RAM, logic column, even
+bank, channel and odd bank. An odd lane is its mirror image, so neighbouring
+tiles meet back to back at their odd banks or at their RAMs and leave no
+sliver of rows. Each pin edge faces logic: the two banks face the channel,
+which holds the write logic and the window select, and the RAM faces the
+column that holds the coefficient registers and the first multiplier stage.
+Macros are placed in R0 or MY only, since their pins are on M4 and must stay
+horizontal. Each macro's pin edge is moved onto the nearest M5 track (offset
+0.012 um, pitch 0.048 um) away from its back, because the router reaches the
+M4 pins cleanly only where a via can drop at the pin edge.
+
+Every macro has a keep-out of 1.08 um, with the rows cut to match, and each
+gap between macros leaves rows of at least 14 um so that every row has taps.
+
+9.3 Pins
+--------
+
+===================================  ==============================================
+Ports                                Edge
+===================================  ==============================================
+``smp_*``                            north, spread along the whole edge
+``core_clk``, ``core_rst_n``         north, at the centre
+``sym_*``                            south, each lane's word below its own tile
+``ahb_*``, ``jtag_*``, ``scan_*``    west
+===================================  ==============================================
+
+9.4 Power grid
+--------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. Bumps stand on a
+50 um grid over the block, VDD and VSS alternating in a checkerboard, so each
+rail's bumps are 100 um apart along a row and 71 um apart diagonally. The
+grid is sized from a workload power of about 40 mW, about 1.9 W/mm2 over the
+die, with 1.2 mW per macro.
+
+=====  ========  ===========  ========  =========================================
+Layer  Width     Pitch        Offset    Use
+=====  ========  ===========  ========  =========================================
+M1     0.018     row          rails     cell rails
+M2     0.018     row          rails     cell rails, joined to M1
+M5     0.120     5.4          0.300     straps over logic
+M5     0.120     2.16         0.540     straps over each macro's M4 supply bars
+M6     0.288     5.4          0.513     straps over logic and macros
+M7     0.544     5.4          1.000     one pair on every M9 pair
+M8     1.600     5.4          2.000     crossing M9
+M9     1.600     5.4          1.000     under the bumps, three of a rail per pad
+=====  ========  ===========  ========  =========================================
+
+Widths and pitches are in um. The vias between M6 and M7 use a cut pitch of
+0.34 by 0.08 um and those between M8 and M9 a pitch of 0.114 um, because the
+default arrays break the cut spacing rules. The sign-off's static analysis
+feeds each rail at points across each of its own bumps' 16 um pad
+footprints on the M9 straps. The limit is 3% per rail at 1.25 times the
+workload's power. Static drop is linear in current, so the drop at the
+workload's own power must stay under 2.4%.
+
+10. Verification
+================
+
+A bit-accurate Python model of the lane (``model/cdr_model.py``) generates
+the stimulus and the expected records of every case in ``tests/cases``. The
+top-level testbench ``tb/delphinium_cdr_tb.sv`` is written from this
+specification and the interface document. It plays the acquisition memory
+controller, the eye engine, an AHB-Lite master and a JTAG master, and checks
+every record of every segment against the model. Its runs are selected with
+``+test``.
+
+=================  ======================================================================
+Run                Content
+=================  ======================================================================
+``workload``       sustained four-lane full rate; prints ``FIGURE symbols_per_lane_cycle``
+                   and ``FIGURE settled_fraction``
+``compressed``     two lanes with uneven levels and equal thresholds
+``lock``           one lane with a large initial phase and frequency offset
+``backpressure``   random ``sym_ready``
+``underrun``       slow returns, counted skips, exact records
+``bunched``        returns bunched to one lane, ``smp_ready`` falls, no block lost
+``discard``        an unrequested return is counted and dropped
+``stoprestart``    stop with requests outstanding, old returns, restart
+``coef``           coefficient load and read-back, errors while running or in BIST
+``ahb``            size, alignment and decode errors, back-to-back accesses
+``bist``           BIST through the TAP, rejection while a lane runs, core reset after
+``resets``         each reset alone in mid-traffic at its minimum length, all together
+=================  ======================================================================
+
+``symbols_per_lane_cycle`` counts every valid record, training and settled
+alike, from the cycle in which every lane has emitted its first record to the
+cycle in which the first segment ends its span.
