@@ -17,7 +17,7 @@ set stage      [file rootname [file tail $out_db]]
 
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires above them.
-filler_placement [env_or FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}]
+filler_placement [env_or FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}]
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

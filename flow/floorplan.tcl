@@ -184,7 +184,27 @@ proc macro_height {inst} {
     return [um [[$inst getMaster] getHeight]]
 }
 
+# The router reaches the macros' M4 pins cleanly only when their edge lies on
+# an M5 track, where a via can drop at the pin. Off that grid the wires jog
+# on M4 beside the macro's own supply bars, which left about 800 spacing
+# markers at two banks. The pin edge therefore moves at least 0.1 um away
+# from the macro's back and onto the next track, so that macros placed back
+# to back part by more than the M4 spacing between their obstructions.
+set m5_track_offset 0.012
+set m5_track_pitch  0.048
+set back_clearance  0.100
+
 proc put_macro {inst x y orient} {
+    global m5_track_offset m5_track_pitch back_clearance
+    if {$orient eq "MY"} {
+        set pin_edge [expr {$x + [macro_width $inst]}]
+        set tracks [expr {ceil(($pin_edge + $back_clearance - $m5_track_offset) / $m5_track_pitch - 1e-6)}]
+    } else {
+        set pin_edge $x
+        set tracks [expr {floor(($pin_edge - $back_clearance - $m5_track_offset) / $m5_track_pitch + 1e-6)}]
+    }
+    set shift [expr {$m5_track_offset + $tracks * $m5_track_pitch - $pin_edge}]
+    set x [expr {round(($x + $shift) * 1000.0) / 1000.0}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }

@@ -37,10 +37,29 @@ set scan_stitched [source_hook scan_stitch.tcl]
 # Repair and legalization
 # ==============================================================================
 
+# The mode constraints hold scan_en and scan_mode constant, and both port
+# buffering and repair leave constant nets alone. Freed here, they get port
+# buffers and trees for slew and fanout along the whole strip; later stages
+# read the mode constraints again.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# Every port gets its own buffer beside the pin, so that the outside driver
+# and load see one cell and the wire along the strip is driven from inside.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
 optimize_mirroring
+
+# Later repair would swap the like pins of the scan muxes' AND pairs, and the
+# chain description and checks name the scan input by its pin. The ports are
+# buffered by now, which a dont-touch mux behind a port would have stopped.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_mux_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # Repair buffers join the supply nets like every other cell.
 global_connect

@@ -387,6 +387,7 @@ set start 0
 # flops follow the rising-edge flops of their own clock, near the chain's
 # start, which gives each side half a period without a latch. Leading the
 # chain, they would capture the scan input at the same edge as its budget ends.
+set scan_end_domain core_clk
 set segments {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
@@ -409,7 +410,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend leading [dict get $by_domain $rising] $members
     set by_domain [dict remove $by_domain $rising $domain]
   }
-  set trailing [dict values $by_domain]
+  # The chain ends on a core_clk flop: scan_out is timed against core_clk
+  # outside shift, so a last flop of another clock would make a crossing.
+  set trailing {}
+  dict for {domain members} $by_domain {
+    if {$domain ne $scan_end_domain} {
+      lappend trailing $members
+    }
+  }
+  if {[dict exists $by_domain $scan_end_domain]} {
+    lappend trailing [dict get $by_domain $scan_end_domain]
+  } else {
+    error "scan_stitch: chain $chain has no $scan_end_domain flop to end on"
+  }
   # A falling-edge flop must not end the chain either: its scan output would
   # leave at the edge where the output budget ends.
   if {[llength $leading] > 0 && [llength $trailing] == 0} {
@@ -500,6 +513,56 @@ foreach entry $homeless {
     }
   }
   lset segments $target $chain_segments
+}
+
+# Rebalance: moved runs of first stages can leave one chain long. Plain
+# core_clk flops move one at a time from the longest chain to the shortest,
+# each into the middle of the core_clk run, until the chains are balanced.
+proc scan_core_run {chain_segments} {
+  global scan_dom scan_end_domain
+  for {set index 0} {$index < [llength $chain_segments]} {incr index} {
+    if {$scan_dom([lindex [lindex $chain_segments $index] 0]) eq $scan_end_domain} {
+      return $index
+    }
+  }
+  return -1
+}
+
+while 1 {
+  set lengths {}
+  foreach chain_segments $segments {
+    lappend lengths [scan_chain_length $chain_segments]
+  }
+  set longest [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
+  set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+  if {[lindex $lengths $longest] - [lindex $lengths $shortest] <= $scan_balance} {
+    break
+  }
+  set from_segments [lindex $segments $longest]
+  set to_segments [lindex $segments $shortest]
+  set from_run [scan_core_run $from_segments]
+  set to_run [scan_core_run $to_segments]
+  if {$from_run < 0 || $to_run < 0} {
+    error "scan_stitch: chains $longest and $shortest have no core_clk run to balance with"
+  }
+  set run [lindex $from_segments $from_run]
+  set pick -1
+  for {set index 0} {$index < [llength $run] - 1} {incr index} {
+    if {!$scan_first([lindex $run $index])} {
+      set pick $index
+      break
+    }
+  }
+  if {$pick < 0} {
+    error "scan_stitch: chain $longest has no plain core_clk flop to move"
+  }
+  set mover [lindex $run $pick]
+  lset from_segments $from_run [lreplace $run $pick $pick]
+  set target_run [lindex $to_segments $to_run]
+  set middle [expr {[llength $target_run] / 2}]
+  lset to_segments $to_run [linsert $target_run $middle $mover]
+  lset segments $longest $from_segments
+  lset segments $shortest $to_segments
 }
 
 set lengths {}

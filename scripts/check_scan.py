@@ -14,6 +14,7 @@ from scan_chains import (ASYNC_FLOP, BUFFER, INVERTER, MUX, SCAN_FLOP,  # noqa: 
                          DesignError, load, needs_lockup)
 
 CHAIN_COUNT = 16
+END_DOMAIN = "core_clk"
 BALANCE = 8
 
 
@@ -113,6 +114,15 @@ def main():
     if lengths and max(lengths) - min(lengths) > BALANCE:
         problems.append(f"lengths {min(lengths)} to {max(lengths)}")
     record(f"lengths within {BALANCE} ({min(lengths, default=0)} to {max(lengths, default=0)})", problems)
+
+    # Chain ends: scan_out is timed against core_clk outside shift
+    problems = []
+    for chain in chains:
+        flops = [element for element in chain["elements"] if element["kind"] == "flop"]
+        if not flops or flops[-1]["domain"] != END_DOMAIN:
+            last = flops[-1]["domain"] if flops else "nothing"
+            problems.append(f"chain {chain['index']} ends on {last}, not on {END_DOMAIN}")
+    record(f"every chain ends on a {END_DOMAIN} flop", problems)
 
     # Lockup latches
     problems = []

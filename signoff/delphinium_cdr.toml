@@ -3,7 +3,7 @@
 # Sign-off configuration of the Delphinium-CDR block
 # ==============================================================================
 
-include = "signoff/delphinium_cdr.limits.toml"
+include = ["signoff/delphinium_cdr.limits.toml", "signoff/delphinium_cdr.power.toml"]
 design  = "design.json"
 
 [files]
@@ -42,3 +42,84 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chain wiring, lockup latches and the TAP's scan muxes are added in the layout"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to another"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "HTRANS[0] tells SEQ from NONSEQ and BUSY from IDLE; the slave treats each pair alike, as AHB-Lite allows"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request_toggle", "u_bridge.ack_toggle", "u_tap.request_q", "u_mbist_ctrl.ack",
+          "u_mbist_ctrl.taken_toggle", "u_mbist_ctrl.snapshot_toggle"]
+reason = "bridge request and acknowledge toggles, and the levels and toggles of the four-phase BIST handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_bridge.ahb_alive", "u_bridge.core_alive"]
+reason = "each bridge half's reset state, carried to the other half by a two-flop synchronizer, holds that half in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.held_addr", "u_bridge.held_wdata", "u_bridge.held_write"]
+reason = "the held access is taken in the core domain only after the synchronized request toggle has changed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.result_rdata", "u_bridge.result_error"]
+reason = "the held result is taken in the AHB domain only after the synchronized acknowledge toggle has changed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tap.mask_q"]
+reason = "the BIST macro mask is held while the request level is high and is taken after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist_ctrl.snapshot"]
+reason = "the BIST status snapshot is held and taken in the TCK domain after its synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage"]
+modes  = ["func", "bist"]
+reason = "core reset pin, through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ahb_hresetn"]
+to     = ["u_ahb_reset.stage"]
+modes  = ["func", "bist"]
+reason = "AHB reset pin, through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["jtag_trst_n"]
+to     = ["u_tap.release_sync"]
+reason = "TRST clears the TAP asynchronously; its release is synchronized to TCK"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ahb_hresetn", "jtag_trst_n"]
+modes  = ["capture"]
+reason = "in scan_mode the reset pins reach the registers directly so that the tester controls them; capture is clocked by the tester with the resets held"

@@ -1,0 +1,85 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings against the plan and their cover
+.. ============================================================================
+
+=======================
+Design review results
+=======================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row below gives the failing case, its severity, the fix
+taken into the specification, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test`` argument. The status of each cover
+is kept in section 2.
+
+===  ===================================================  ========  ==================================================  ==========================================
+No.  Failing case                                         Severity  Fix                                                 Cover
+===  ===================================================  ========  ==================================================  ==========================================
+1    Coefficient write and BIST with the lane stopped     high      Macros on the ungated clock, gated by their         ``coef``, ``bist``; BIST netlist
+     get no clock edge when the macros sit behind the               enables; read data registered in the cycle          simulation through the TAP
+     lane's gate                                                    after each read
+2    64 back-to-back returns to lane 0 overflow the       high      Two-block holding FIFO per lane, registered         ``bunched``
+     input register by the eighth block                             ``smp_ready``, lane-interleaving arbiter
+3    Counting settled symbols only caps the throughput    high      ``symbols_per_lane_cycle`` counts every record;     ``workload``; goal
+     figure at (S - O) / S                                          ``settled_fraction`` is printed beside it           ``bench_symbols_per_lane_cycle``
+4    A core reset during backpressure finds the lane      high      Synchronized reset ORed into every functional       ``resets``, ``backpressure``; gate-level
+     gate closed and leaves stale contexts                          gate enable; reset minimum covers one gated edge    runs from random and all-ones states
+5    A reset of one side of the toggle bridge replays     high      Each bridge half held in reset while either         ``resets``
+     or invents an AHB access                                       reset is asserted; ERROR until both are out
+6    Returns owed from before a core reset land as the    high      Integration rule: the controller's queue is         ``discard``
+     first data of new segments                                     cleared by ``core_rst_n``; unrequested returns
+                                                                    are dropped and counted
+7    A synchronous TRST leaves the TAP in its power-up    medium    Asynchronous-clear TAP flops behind scan muxes;     four-state run with TCK stopped and
+     state and can start BIST from a random level                   BIST starts on a handshake                          TRST asserted
+8    The multiply and sum stages take twice the planned   high      Products kept in carry-save form through P3;        placed timing per stage at SS
+     delay at SS                                                    one carry-propagate add in P4
+9    One feed point per bump gives 5 to 6% static drop    high      Feed points across each pad footprint; M5 to M9     signoff ``ir``; grid estimate before
+     against the 2.4% limit                                         mesh sized from a power estimate                    RTL freeze
+10   TDO launched on the falling edge has no time         high      Budget counted against the falling edge, as the     ``func`` timing of ``jtag_tdo`` at both
+     against the rising edge                                        chip's TAP link re-times TDO on a falling edge      corners
+11   A centred macro band leaves too little room for      medium    Band against the ingress row; coefficient RAM at    placement density map; floorplan check
+     the datapath, and the RAM's pins cannot face it                one end facing an open logic column                 in CI
+12   Choosing the lane count by instance error alone      medium    Nearness counts the relative error in instances     first synthesis counts, specification
+     falls to three lanes at an 11% overrun                         plus that in macros                                 section 8
+13   Equal-spacing levels derived from the thresholds     high      Four decision levels per lane; error sign from      ``compressed``; model self-test
+     give the wrong error sign for a compressed eye                 the decided symbol's level
+14   Returns requested before a stop become the first     high      A stopped lane drains until no request is           ``stoprestart``
+     samples of the next run                                        outstanding before it turns idle
+15   A core reset alone after a BIST run sees the old     high      Four-phase request; the core starts only on a       ``bist``
+     toggle as a new start and overwrites coefficients              request seen low since its reset
+16   A core reset of four cycles can replay the last      high      Core reset minimum of 24 core cycles with the       ``resets``
+     AHB write before the AHB half clears                           AHB clock running
+17   Coefficient writes and lane starts are accepted      high      Both answered with ERROR while BIST runs; BIST      ``coef``
+     while BIST owns the macros                                     active shown in STATUS
+===  ===================================================  ========  ==================================================  ==========================================
+
+2. Status of the covers
+=======================
+
+The status below is updated as the runs land.
+
+===  ==========================================================================
+No.  Status
+===  ==========================================================================
+1    not yet run
+2    not yet run
+3    not yet run
+4    not yet run
+5    not yet run
+6    not yet run
+7    not yet run
+8    not yet run
+9    not yet run
+10   not yet run
+11   not yet run
+12   not yet run
+13   not yet run
+14   not yet run
+15   not yet run
+16   not yet run
+17   not yet run
+===  ==========================================================================
