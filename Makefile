@@ -313,14 +313,17 @@ $(EQUIV_DIR)/passed: $(STAMP_DIR)/equiv.sha256
 SIM_FILELIST   ?= tb/sim.f
 SIM_TOP        ?= tb_$(TOP)
 BENCH_FILELIST ?= tb/bench.f
-BENCH_TOP      ?= bench_$(TOP)
+BENCH_TOP      ?= $(TOP)_tb
+
+# One run of the testbench: make bench TEST=underrun
+TEST ?= workload
 
 .PHONY: sim bench
 sim: $(SIM_FILELIST)
 	$(SIM_RUN)
 
 bench: $(BENCH_FILELIST)
-	$(BENCH_RUN)
+	$(BENCH_RUN) +test=$(TEST)
 
 # ------------------------------------------------------------------------------
 # Housekeeping
