@@ -85,3 +85,16 @@ EQUIV_RUN = EQUIV_DIR='$(EQUIV_DIR)' \
             THREADS='$(THREADS)' \
             EQUIV_TOOL='$(EQUIV_TOOL)' \
             python3 $(EQUIV_JOB)
+
+# ------------------------------------------------------------------------------
+# Own netlist checks
+# ------------------------------------------------------------------------------
+
+# Four-state runs after reset, and BIST through the TAP on a netlist. The
+# netlist BIST runs in the four-state simulator, since a two-state build of
+# the netlist with the kit's cell models missed every coefficient RAM read.
+SIM_FOURSTATE       ?= $(SIM_TOOL) sim --seed 1 --threads 4 --build-threads 4
+SIM_NETLIST         ?= $(SIM_TOOL) sim --seed 1 --threads 4 --build-threads 4
+SIM_NETLIST_STEPS   ?= 1
+SCAN_SIM_VERILATE   ?= $(SIM_TOOL) verilate
+export SIM_FOURSTATE SIM_NETLIST SIM_NETLIST_STEPS
