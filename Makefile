@@ -190,7 +190,7 @@ floorplan-check: $(BUILD)/2_pdn.def $(BUILD)/3_place.def scripts/check_floorplan
 
 # Pictures of a DEF, the placed one by default, drawn by OpenROAD
 PICTURE_DEF ?= $(BUILD)/3_place.def
-PICTURES     = $(foreach view,placement grid density, \
+PICTURES     = $(foreach view,placement grid density overview, \
                  $(REPORT_DIR)/$(basename $(notdir $(PICTURE_DEF)))_$(view).png)
 
 picture: $(PICTURES)
@@ -198,6 +198,12 @@ $(PICTURES) &: $(PICTURE_DEF) flow/picture.tcl flow/settings.tcl
 	$(call timed,picture,QT_QPA_PLATFORM=offscreen RESULTS_DIR='$(BUILD)' REPORTS_DIR='$(REPORT_DIR)' \
 	    DEF_FILE='$(PICTURE_DEF)' openroad -no_init -no_splash -exit -log $(LOG_DIR)/picture.log flow/picture.tcl)
 	@for file in $(PICTURES); do test -s $$file || { echo "no picture $$file"; exit 1; }; done
+
+# The README's picture, drawn from the final layout
+.PHONY: doc-picture
+doc-picture:
+	$(MAKE) picture PICTURE_DEF=$(BUILD)/6_final.def
+	cp $(REPORT_DIR)/6_final_overview.png doc/layout.png
 
 # Static drop at the workload, fed at the bumps over the M9 straps
 $(BUILD)/bumps_VDD.vsrc $(BUILD)/bumps_VSS.vsrc $(BUILD)/power_sources.toml &: \

@@ -213,7 +213,10 @@ proc put_macro {inst x y orient} {
 # is too short for that beside a full control column, the column gives way.
 set bank_width [macro_width $macro(0,even)]
 set coef_width [macro_width $macro(0,coef)]
-set tile_minimum [expr {2 * $bank_width + $coef_width + 2 * ($min_tap_row + 2 * $macro_halo) + 6 * $site_width}]
+# Each macro beside a gap may move into it by up to the clearance and one
+# M5 track when its pin edge is put on the track grid.
+set snap_allowance [expr {$back_clearance + $m5_track_pitch}]
+set tile_minimum [expr {2 * $bank_width + $coef_width + 2 * ($min_tap_row + 2 * $macro_halo + 2 * $snap_allowance) + 6 * $site_width}]
 set control_width [expr {min($control_target, $core_urx - $core_llx - $lanes * $tile_minimum)}]
 if {$control_width < $control_minimum} {
     error [format "Control column of %.2f um is under %.1f um: the core is too short" \
@@ -243,7 +246,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set column [snap_down [expr {$open_width / 2.0}] $site_width]
     set channel [expr {$open_width - $column}]
     foreach gap [list $column $channel] {
-        if {$gap - 2 * $macro_halo < $min_tap_row} {
+        if {$gap - 2 * $macro_halo - 2 * $snap_allowance < $min_tap_row} {
             error [format "Lane %d: a %.2f um gap leaves rows too short for taps" $lane $gap]
         }
     }

@@ -19,13 +19,27 @@ set width  [ord::dbu_to_microns [[$block getDieArea] dx]]
 set pixels 2400
 
 # Display controls only take effect per image in batch mode.
-proc picture {file options} {
+proc picture {file options {pixels 0}} {
+    if {$pixels == 0} {
+        set pixels $::pixels
+    }
     set arguments {}
     foreach {control visible} $options {
         lappend arguments -display_option [list $control $visible]
     }
-    save_image -width $::pixels {*}$arguments $file
+    save_image -width $pixels {*}$arguments $file
 }
+
+# Small overview for the README: cells, macros and pins
+picture $reports_dir/${stage}_overview.png {
+    "Nets/Power"               false
+    "Nets/Ground"              false
+    "Nets/Signal"              false
+    "Nets/Clock"               false
+    "Instances/StdCells/*"     true
+    "Heat Maps/Placement Density" true
+    "Misc/Scale bar"           true
+} 800
 
 # Cells, macros and pins without the grid
 picture $reports_dir/${stage}_placement.png {

@@ -388,11 +388,65 @@ set start 0
 # start, which gives each side half a period without a latch. Leading the
 # chain, they would capture the scan input at the same edge as its budget ends.
 set scan_end_domain core_clk
-set segments {}
+set stretches {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-  set stretch [lrange $ordered $start [expr {$start + $length - 1}]]
+  lappend stretches [lrange $ordered $start [expr {$start + $length - 1}]]
   incr start $length
+}
+
+# A falling-edge flop whose stretch holds no rising-edge flop of its clock
+# trades places with a core_clk flop of the stretch that holds the most of
+# them, so that it can follow them.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach name [lindex $stretches $chain] {
+    if {![string match */fall $scan_dom($name)]} {
+      continue
+    }
+    set rising [string range $scan_dom($name) 0 end-5]
+    set best -1
+    set best_count 0
+    for {set other 0} {$other < $chain_count} {incr other} {
+      set count 0
+      foreach candidate [lindex $stretches $other] {
+        if {$scan_dom($candidate) eq $rising} {
+          incr count
+        }
+      }
+      if {$count > $best_count} {
+        set best $other
+        set best_count $count
+      }
+    }
+    if {$best < 0} {
+      error "scan_stitch: no chain holds a rising-edge flop of $rising"
+    }
+    if {$best == $chain} {
+      continue
+    }
+    set target [lindex $stretches $best]
+    set swap -1
+    for {set index 0} {$index < [llength $target]} {incr index} {
+      if {$scan_dom([lindex $target $index]) eq $scan_end_domain && !$scan_first([lindex $target $index])} {
+        set swap $index
+        break
+      }
+    }
+    if {$swap < 0} {
+      error "scan_stitch: chain $best has no core_clk flop to trade for $name"
+    }
+    set source [lindex $stretches $chain]
+    set position [lsearch -exact $source $name]
+    lset source $position [lindex $target $swap]
+    lset target $swap $name
+    lset stretches $chain $source
+    lset stretches $best $target
+  }
+}
+
+set segments {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set stretch [lindex $stretches $chain]
   set by_domain [dict create]
   foreach name $stretch {
     dict lappend by_domain $scan_dom($name) $name

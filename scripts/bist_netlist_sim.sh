@@ -63,19 +63,24 @@ filelist=$out/files.f
 # Build and run
 # ------------------------------------------------------------------------------
 
-rm -rf "$out/obj"
-timeout "$time_limit" $simulator -f "$filelist" --top-module bist_netlist_tb \
-    -Mdir "$out/obj" -o bist_sim > "$out/build.log" 2>&1
-code=$?
-[ $code -eq 124 ] && fail "build time-out after $time_limit s ($out/build.log)"
-if [ $code -ne 0 ] || [ ! -x "$out/obj/bist_sim" ]; then
-    grep -m 10 "%Error" "$out/build.log"
-    fail "build exit $code ($out/build.log)"
-fi
-
 log=$out/run.log
-timeout "$time_limit" "$out/obj/bist_sim" $run_args > "$log" 2>&1
-code=$?
+if [ "${SIM_NETLIST_STEPS:-2}" = 1 ]; then
+    # A simulator that compiles and runs in one call
+    timeout "$time_limit" $simulator -f "$filelist" --top bist_netlist_tb $run_args > "$log" 2>&1
+    code=$?
+else
+    rm -rf "$out/obj"
+    timeout "$time_limit" $simulator -f "$filelist" --top-module bist_netlist_tb \
+        -Mdir "$out/obj" -o bist_sim > "$out/build.log" 2>&1
+    code=$?
+    [ $code -eq 124 ] && fail "build time-out after $time_limit s ($out/build.log)"
+    if [ $code -ne 0 ] || [ ! -x "$out/obj/bist_sim" ]; then
+        grep -m 10 "%Error" "$out/build.log"
+        fail "build exit $code ($out/build.log)"
+    fi
+    timeout "$time_limit" "$out/obj/bist_sim" $run_args > "$log" 2>&1
+    code=$?
+fi
 grep -E "^(BIST|FAIL)" "$log"
 [ $code -eq 124 ] && fail "run time-out after $time_limit s ($log)"
 [ $code -ne 0 ] && fail "simulation exit $code ($log)"

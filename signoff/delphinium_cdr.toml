@@ -6,10 +6,14 @@
 include = ["signoff/delphinium_cdr.limits.toml", "signoff/delphinium_cdr.power.toml"]
 design  = "design.json"
 
+# The flow's build folder; another run is judged with -D build=FOLDER.
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
