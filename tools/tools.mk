@@ -97,4 +97,4 @@ SIM_FOURSTATE       ?= $(SIM_TOOL) sim --seed 1 --threads 4 --build-threads 4
 SIM_NETLIST         ?= $(SIM_TOOL) sim --seed 1 --threads 4 --build-threads 4
 SIM_NETLIST_STEPS   ?= 1
 SCAN_SIM_VERILATE   ?= $(SIM_TOOL) verilate
-export SIM_FOURSTATE SIM_NETLIST SIM_NETLIST_STEPS
+export SIM_FOURSTATE SIM_NETLIST SIM_NETLIST_STEPS SCAN_SIM_VERILATE
