@@ -45,10 +45,27 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # Every port gets its own buffer beside the pin, so that the outside driver
 # and load see one cell and the wire along the strip is driven from inside.
+# Later repair may remove a buffer on a path it speeds up, so the port
+# buffers are held.
 buffer_ports -inputs -outputs
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
 
+# The scan controls are held constant in every mode SDC after this stage,
+# so later repair will not see their slew again; the margin keeps them
+# under the limit once routed wires replace the estimates.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
 optimize_mirroring
 

@@ -429,11 +429,24 @@ def sign(parity):
     return "-" if parity else "+"
 
 
+def shift_cycles(flops):
+    """Shift cycles from scan_in to scan_out. A falling-edge flop behind a
+    rising-edge flop of its own clock takes the bit half a period later, in
+    the same cycle, so it adds no cycle."""
+    cycles = len(flops)
+    for index in range(1, len(flops)):
+        if flops[index]["domain"] == flops[index - 1]["domain"] + "/fall":
+            cycles -= 1
+    return cycles
+
+
 def describe(design, chains, source):
     lines = [
         f"# Scan chains traced from {source}",
         "# polarity: the value a flop holds (Q, the complement of QN) against the bit",
-        "# applied at scan_in; out: scan_out against the bit applied length cycles before.",
+        "# applied at scan_in; out: scan_out against the bit applied cycles before;",
+        "# cycles: shift cycles, one less than the flops for each falling-edge flop that",
+        "# follows a rising-edge flop of its own clock.",
         "# first: a synchronizer first stage, which never ends a chain or a domain run.",
         "",
         f"chains {len(chains)}",
@@ -455,7 +468,7 @@ def describe(design, chains, source):
         lines += [
             "",
             f"chain {chain['index']} in scan_in[{chain['index']}] out {chain['end']} "
-            f"length {len(flops)} polarity {out}",
+            f"length {len(flops)} cycles {shift_cycles(flops)} polarity {out}",
             f"{'position':<9} {'polarity':<9} {'domain':<10} {'first':<6} instance",
         ]
         position = 0

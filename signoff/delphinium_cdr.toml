@@ -73,9 +73,14 @@ reason = "HTRANS[0] tells SEQ from NONSEQ and BUSY from IDLE; the slave treats e
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_bridge.request_toggle", "u_bridge.ack_toggle", "u_tap.request_q", "u_mbist_ctrl.ack",
-          "u_mbist_ctrl.taken_toggle", "u_mbist_ctrl.snapshot_toggle"]
-reason = "bridge request and acknowledge toggles, and the levels and toggles of the four-phase BIST handshake, each through a two-flop synchronizer"
+from   = ["u_bridge.request_toggle", "u_bridge.ack_toggle", "u_tap.request_q", "u_mbist_ctrl.taken_toggle"]
+reason = "bridge request and acknowledge toggles, and the BIST request level and its taken toggle, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_mbist_ctrl.ack", "u_mbist_ctrl.snapshot_toggle"]
+gated_by = ["u_tap.state"]
+reason   = "BIST acknowledge level and status toggle into the TCK domain, each through a two-flop synchronizer that Test-Logic-Reset clears"
 
 [[crossing]]
 scheme = "reset"
@@ -124,6 +129,6 @@ reason = "TRST clears the TAP asynchronously; its release is synchronized to TCK
 
 [[crossing]]
 scheme = "other"
-from   = ["core_rst_n", "ahb_hresetn", "jtag_trst_n"]
+from   = ["core_rst_n", "ahb_hresetn"]
 modes  = ["capture"]
 reason = "in scan_mode the reset pins reach the registers directly so that the tester controls them; capture is clocked by the tester with the resets held"

@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# own_checks.sh
+# The project's own checks on the final layout
+# ==============================================================================
+
+# These cover the targets that the sign-off command does not measure. Each
+# runs to its end; the last line is the tally.
+
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build/flow}
+REPORT=${SIGNOFF_REPORT:-build/signoff/delphinium_cdr/report.json}
+LOG_DIR=$BUILD/logs/own
+export CHECK_DIR=$BUILD/checks
+mkdir -p "$LOG_DIR" "$CHECK_DIR"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    if "$@" > "$LOG_DIR/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        printf 'PASS  %-14s %s\n' "$name" "$(tail -1 "$LOG_DIR/$name.log")"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        printf 'FAIL  %-14s %s\n' "$name" "$(tail -1 "$LOG_DIR/$name.log")"
+    fi
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan, chains and cells
+# ------------------------------------------------------------------------------
+
+step floorplan   python3 scripts/check_floorplan.py --floorplan "$BUILD/2_pdn.def" \
+                     --placed "$BUILD/3_place.def" --settings flow/settings.tcl
+step chains      python3 scripts/scan_chains.py "$BUILD/6_final.def" -o "$BUILD/reports/scan_chains.txt"
+step scan        python3 scripts/check_scan.py "$BUILD/6_final.def" --chains "$BUILD/reports/scan_chains.txt"
+step slvt        python3 scripts/check_slvt.py "$BUILD/6_final.def"
+step hold        python3 scripts/check_hold_buffers.py "$BUILD/6_final.def" --hold-list "$BUILD/4_cts.hold_cells"
+
+# ------------------------------------------------------------------------------
+# Simulations of the final netlist
+# ------------------------------------------------------------------------------
+
+step shift       env VERILATOR="${SCAN_SIM_VERILATE:-verilator}" scripts/scan_shift_sim \
+                     --netlist "$BUILD/6_final.v" --chains "$BUILD/reports/scan_chains.txt"
+step fourstate   scripts/fourstate_sim.sh netlist "$BUILD/6_final.v"
+step bist        scripts/bist_netlist_sim.sh netlist "$BUILD/6_final.v"
+
+# ------------------------------------------------------------------------------
+# Static drop against the requirement's 3% at 1.25 times the workload
+# ------------------------------------------------------------------------------
+
+step ir          python3 scripts/ir_report.py "$REPORT"
+
+[ $failed -eq 0 ] || echo "failed: ${failures[*]}"
+echo "own checks: $passed passed, $failed failed"
+[ $failed -eq 0 ]
