@@ -59,7 +59,7 @@ step model-cases     python3 model/gen_cases.py --check
 # ------------------------------------------------------------------------------
 
 step signoff-function verdict "$LOG_DIR/signoff-function.out" \
-    signoff run "$CONFIG" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" -j 4 \
+    signoff run "$CONFIG" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j 4 \
     --out "$SIGNOFF_OUT/ci_function"
 
 # ------------------------------------------------------------------------------
