@@ -272,7 +272,9 @@ signoff:
 # One session for each corner, since several corners loaded at once give
 # the fast view the slow clock-to-output.
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
-views: $(VIEW_LIBS)
+views: $(VIEW_LIBS) $(BUILD)/6_final.gds
+	python3 scripts/scan_chains.py $(BUILD)/6_final.def -o $(HANDOFF_DIR)/scan_chains.txt
+	cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 
 $(STAMP_DIR)/views_%.sha256: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl flow/corners.tcl \
         $(SDC_FILES) tools/tools.mk FORCE

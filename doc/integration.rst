@@ -11,19 +11,21 @@ Integration notes
 ========
 
 ``make views`` writes the hand-off views of the final layout into
-``build/flow/handoff``, and ``make gds`` the merged GDS.
+``build/flow/handoff``.
 
 ====================================  ===============================================
 View                                  Content
 ====================================  ===============================================
 ``delphinium_cdr.gds``                layout; the twelve macros are black boxes whose
                                       GDS comes from the memory provider
-``delphinium_cdr.lef``                abstract with pins on M4 to M7, supply on M9
-``delphinium_cdr_slow.lib``,          timing model at SS and FF, each written in a
-``delphinium_cdr_fast.lib``           session with one corner loaded
+``delphinium_cdr.lef``                abstract with signal pins on M4 and M5, supply on M9
+``delphinium_cdr_slow.lib``          timing models at SS, TT and FF, each written in
+``delphinium_cdr_typical.lib``        a session with one corner loaded
+``delphinium_cdr_fast.lib``
 ``delphinium_cdr.v``                  final netlist
 ``delphinium_cdr_*.spef``             parasitics per corner
-``func.sdc`` ... ``bist.sdc``         the four mode constraints
+``func.sdc`` ... ``bist.sdc``         the four mode constraints with the common files
+                                      that they source
 ``scan_chains.txt``                   chain order, domains, polarity and lockups
 ====================================  ===============================================
 

@@ -23,20 +23,22 @@ set ::clock_tree_built 1
 # ------------------------------------------------------------------------------
 
 # The timing model would count the clock port's driving cell into every arc.
-# Continued lines are joined first, so that a whole command is dropped.
-foreach {name file} [mode_files] {
-    if {$name ne $mode} continue
+# Every constraint file is copied without those lines, since the mode files
+# source the common ones from their own folder. Continued lines are joined
+# first, so that a whole command is dropped.
+set model_dir $handoff_dir/model_sdc
+file mkdir $model_dir
+foreach file [glob [file join $project_root constraints *.sdc]] {
     set stream [open $file]
     set text [string map [list "\\\n" " "] [read $stream]]
     close $stream
     set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\M}]
-    set model_sdc $handoff_dir/${mode}_model.sdc
-    set stream [open $model_sdc w]
+    set stream [open $model_dir/[file tail $file] w]
     puts $stream [join $kept \n]
     close $stream
-    set ::env(SIGNOFF_MODE) $mode
-    read_sdc_checked $model_sdc
 }
+set ::env(SIGNOFF_MODE) $mode
+read_sdc_checked $model_dir/$mode.sdc
 set_wire_values
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
@@ -57,7 +59,8 @@ write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corne
 write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
 write_verilog $handoff_dir/$design.v
 
-foreach {name file} [mode_files] {
+# The mode files source the common ones from their own folder.
+foreach file [glob [file join $project_root constraints *.sdc]] {
     file copy -force $file $handoff_dir/[file tail $file]
 }
 
