@@ -60,26 +60,37 @@ No.  Failing case                                         Severity  Fix         
 2. Status of the covers
 =======================
 
-The status below is updated as the runs land.
+The status below names the run that last showed each cover. Bench runs are
+those of sign-off's bench check on run r05 and of the project's own runs of
+the committed bench; layout runs are described in ``runs/``.
 
 ===  ==========================================================================
 No.  Status
 ===  ==========================================================================
-1    not yet run
-2    not yet run
-3    not yet run
-4    not yet run
-5    not yet run
-6    not yet run
-7    not yet run
-8    not yet run
-9    not yet run
-10   not yet run
-11   not yet run
-12   not yet run
-13   not yet run
-14   not yet run
-15   not yet run
-16   not yet run
-17   not yet run
+1    passed: ``coef`` and ``bist``; BIST through the TAP on the r05 and r06
+     netlists, 3,348 core_clk cycles
+2    passed: ``bunched``, with ``smp_ready`` low for 82 cycles and no block lost
+3    passed: ``workload`` gives 1.0000 symbols per lane per cycle and
+     sign-off's goal passed on r05
+4    passed: ``resets``, ``backpressure``; four-state runs after every reset on
+     the r05 and r06 netlists
+5    passed: ``resets``, with a core and an AHB reset in each core cycle of a
+     bridge transfer
+6    passed: ``discard``
+7    passed: four-state run with TCK stopped and TRST low on the r05 and r06
+     netlists
+8    passed: every stage met at placement (r01, worst +35 ps in P4), and
+     sign-off's setup slack was +60 ps at SS in every mode on r05
+9    passed: sign-off's static drop 2.07% on r05 against 2.4%
+10   passed: sign-off's func timing at SS and FF on r05
+11   passed: the floorplan check in CI and on r06
+12   done: the counts and the choice of four lanes are in the specification,
+     section 8.1
+13   passed: ``compressed``; the model's self-test gives opposite error signs
+     for a sample of 88 on the two eyes
+14   passed: ``stoprestart``, a lane stopped during its fill with 64 requests
+     outstanding
+15   passed: ``bist``, a core reset after a BIST run starts no BIST
+16   passed: ``resets``
+17   passed: ``coef``
 ===  ==========================================================================

@@ -10,6 +10,9 @@ Delphinium-CDR specification
 1. Design
 =========
 
+The RTL is frozen at the commit that carries run r06's netlist. A later RTL
+change needs a reason from a report, a review or a failing test.
+
 Delphinium-CDR re-times a stored PAM4 waveform in the way a reference
 receiver would. Sample blocks arrive from the acquisition memory controller
 on the north edge and are held per lane in sample buffers. Each lane
@@ -430,21 +433,27 @@ the core. The core sits 1.08 um inside the die on every side.
 ===============================  ===================================
 Figure                           Value
 ===============================  ===================================
-Cell area at synthesis           6,628 um2
-Growth to scan flops             733 um2 (10,057 flops)
+Cell area at synthesis           6,461 um2
+Growth to scan flops             733 um2 (10,061 flops)
 Macro area                       3,692 um2 (12 macros)
-Core                             290.52 x 71.01 um, 20,630 um2
-Die                              292.68 x 73.17 um, 21,415 um2
+Core                             288.36 x 70.47 um, 20,321 um2
+Die                              290.52 x 72.63 um, 21,100 um2
 Aspect                           4.00
 Utilization at the floorplan     54.1%
 ===============================  ===================================
 
+These figures are those of the frozen RTL's netlist (run r06), and fix the
+outline.
+
 9.2 Placement of units
 ----------------------
 
-The west end holds a control column of 26.2 um for the AHB-Lite slave,
+The west end holds a control column of 21.7 um for the AHB-Lite slave,
 bridge, registers, TAP, BIST control and reset synchronizers, beside their
-pins. The four lanes follow as tiles of 66.1 um, lane 0 nearest the west.
+pins. The four lanes follow as tiles of 66.7 um, lane 0 nearest the west.
+The column is narrower than the plan's 30 um because each tile needs two
+gaps of tapped rows beside its macros, and the core is 288 um long at 54%;
+the column gives way to the tiles.
 In each tile the three macros stand in a band whose top lies 20 rows below
 the north core edge, so that the ingress registers and the request arbiter
 run in a row above it. The datapath fills the 33 um below the band, and the

@@ -1,0 +1,26 @@
+.. ============================================================================
+.. README.rst
+.. Layout runs and their results
+.. ============================================================================
+
+====
+Runs
+====
+
+Each row below is one run of the flow on the full four-lane design, with the
+figures as the run's own reports or sign-off gave them. Setup and hold are
+the worst slack over every mode at SS (setup) and at SS and FF (hold). A
+record of each run that decided something stands beside this file.
+
+=====  ============  =============  =========  ========  ========  ==========  ======  ==========================  ============================
+Run    Stage         Netlist        WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC     Cell area (um2)             Record
+=====  ============  =============  =========  ========  ========  ==========  ======  ==========================  ============================
+r01    detail route  45,472 cells   +87        0         +5         0          823     not read                    r01_first_route.rst
+r02    detail route  45,472 cells   +87        0         +5         0          1       not read                    r02_macro_backs.rst
+r03    sign-off      45,472 cells   >= 0       0         >= 0       0          0       not read                    r03_first_signoff.rst
+=====  ============  =============  =========  ========  ========  ==========  ======  ==========================  ============================
+
+Setup and hold of r01 and r02 are the router's own figures after the repair
+on global routes, with estimated parasitics. Those of r03 are sign-off's,
+with extracted parasitics, where all 84 slack items passed. DRC is the
+router's marker count.
