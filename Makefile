@@ -251,14 +251,15 @@ equiv-placed: $(BUILD)/3_place.v
 ci:
 	scripts/ci_steps.sh
 
-# A clean rebuild to GDS, the sign-off command, then the project's own checks
+# A clean rebuild to GDS, the sign-off command, then the project's own checks.
+# The run writes its figures to runs/signoff.csv, to be committed with it.
 .PHONY: signoff
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish gds
 	$(MAKE) power-sources
 	git diff --exit-code signoff/delphinium_cdr.power.toml
-	signoff run signoff/delphinium_cdr.toml -D build=$(BUILD) -j $(THREADS) \
+	signoff run signoff/delphinium_cdr.toml -D build=$(BUILD) -j $(THREADS) --record \
 	    --out build/signoff/delphinium_cdr; status=$$?; \
 	BUILD=$(BUILD) SIGNOFF_REPORT=build/signoff/delphinium_cdr/report.json \
 	    scripts/own_checks.sh || status=1; exit $$status
