@@ -256,7 +256,7 @@ ci:
 .PHONY: signoff
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) finish gds
+	$(MAKE) finish gds eco
 	$(MAKE) power-sources
 	git diff --exit-code signoff/delphinium_cdr.power.toml
 	signoff run signoff/delphinium_cdr.toml -D build=$(BUILD) -j $(THREADS) --record \
@@ -288,7 +288,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(STAMP_DIR)/views_%.sha256
 	@test -s $@
 
 # ECO_TCL names hand edits, ECO_SPEF sign-off's parasitics as {corner file ...}.
-ECO_TCL  ?=
+ECO_TCL  ?= eco/scan_control_slew.tcl
 ECO_SPEF ?=
 
 eco: $(BUILD)/7_eco.odb

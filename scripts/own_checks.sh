@@ -11,6 +11,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/flow}
+FINAL=${FINAL:-7_eco}
 REPORT=${SIGNOFF_REPORT:-build/signoff/delphinium_cdr/report.json}
 LOG_DIR=$BUILD/logs/own
 export CHECK_DIR=$BUILD/checks
@@ -39,19 +40,19 @@ step() {
 
 step floorplan   python3 scripts/check_floorplan.py --floorplan "$BUILD/2_pdn.def" \
                      --placed "$BUILD/3_place.def" --settings flow/settings.tcl
-step chains      python3 scripts/scan_chains.py "$BUILD/6_final.def" -o "$BUILD/reports/scan_chains.txt"
-step scan        python3 scripts/check_scan.py "$BUILD/6_final.def" --chains "$BUILD/reports/scan_chains.txt"
-step slvt        python3 scripts/check_slvt.py "$BUILD/6_final.def"
-step hold        python3 scripts/check_hold_buffers.py "$BUILD/6_final.def" --hold-list "$BUILD/4_cts.hold_cells"
+step chains      python3 scripts/scan_chains.py "$BUILD/$FINAL.def" -o "$BUILD/reports/scan_chains.txt"
+step scan        python3 scripts/check_scan.py "$BUILD/$FINAL.def" --chains "$BUILD/reports/scan_chains.txt"
+step slvt        python3 scripts/check_slvt.py "$BUILD/$FINAL.def"
+step hold        python3 scripts/check_hold_buffers.py "$BUILD/$FINAL.def" --hold-list "$BUILD/4_cts.hold_cells"
 
 # ------------------------------------------------------------------------------
 # Simulations of the final netlist
 # ------------------------------------------------------------------------------
 
 step shift       env VERILATOR="${SCAN_SIM_VERILATE:-verilator}" scripts/scan_shift_sim \
-                     --netlist "$BUILD/6_final.v" --chains "$BUILD/reports/scan_chains.txt"
-step fourstate   scripts/fourstate_sim.sh netlist "$BUILD/6_final.v"
-step bist        scripts/bist_netlist_sim.sh netlist "$BUILD/6_final.v"
+                     --netlist "$BUILD/$FINAL.v" --chains "$BUILD/reports/scan_chains.txt"
+step fourstate   scripts/fourstate_sim.sh netlist "$BUILD/$FINAL.v"
+step bist        scripts/bist_netlist_sim.sh netlist "$BUILD/$FINAL.v"
 
 # ------------------------------------------------------------------------------
 # Static drop against the requirement's 3% at 1.25 times the workload

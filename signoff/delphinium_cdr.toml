@@ -6,14 +6,17 @@
 include = ["signoff/delphinium_cdr.limits.toml", "signoff/delphinium_cdr.power.toml"]
 design  = "design.json"
 
-# The flow's build folder; another run is judged with -D build=FOLDER.
+# The flow's build folder and final stage: the ECO's database, 7_eco. Another
+# run is judged with -D build=FOLDER, and the routed database before the ECO
+# with -D final=6_final.
 [vars]
 build = "build/flow"
+final = "7_eco"
 
 [files]
 synth = "$build/1_synth.v"
-def   = "$build/6_final.def"
-gds   = "$build/6_final.gds"
+def   = "$build/$final.def"
+gds   = "$build/$final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
