@@ -18,9 +18,14 @@ Run    Stage         Netlist        WNS (ps)   TNS (ps)  Hold (ps)  Overflow   D
 r01    detail route  45,472 cells   +87        0         +5         0          823     not read                    r01_first_route.rst
 r02    detail route  45,472 cells   +87        0         +5         0          1       not read                    r02_macro_backs.rst
 r03    sign-off      45,472 cells   >= 0       0         >= 0       0          0       not read                    r03_first_signoff.rst
+r05    sign-off      44,234 cells   +60.3      0         +3.7       0          0       7,625                       r05_full_signoff.rst
+r06    sign-off      44,234 cells   >= 0       0         >= 0       0          0       not read                    r06_signoff_and_eco.rst
+r07    sign-off      44,234 cells   +72.8      0         +5.8       0          0       7,604                       r07_final.rst
 =====  ============  =============  =========  ========  ========  ==========  ======  ==========================  ============================
 
 Setup and hold of r01 and r02 are the router's own figures after the repair
 on global routes, with estimated parasitics. Those of r03 are sign-off's,
 with extracted parasitics, where all 84 slack items passed. DRC is the
-router's marker count.
+router's marker count. From r05 on, WNS and hold are sign-off's on the
+extracted layout, cell area is sign-off's (no fill, tap or decap), and r07
+is the ECO's database; r07 gave SIGNOFF PASS.
