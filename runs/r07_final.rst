@@ -52,3 +52,15 @@ clock skew                     not read    29 ps
 
 The three steps were run as the Makefile's targets, but not in one call of
 ``make signoff``: the ECO joined that target while the rebuild was running.
+
+A single ``make signoff`` call
+==============================
+
+At the end of the session one ``make signoff`` call was started in a fresh
+clone at commit aa5f058, with an empty build folder. It rebuilt the flow,
+ran the ECO stage and started the sign-off run. When the session landed,
+that run had printed 22 passed checks and no failure (lock not applicable,
+as the clone had no locked copy beside it) and was still in its last timing
+audits (sdc, clocks, constrained, exceptions); the own checks had not
+started. Its verdict is therefore not known, and r07's stands as the
+result.
