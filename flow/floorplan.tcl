@@ -55,33 +55,28 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization   0.54
-set aspect_ratio  4.0
+# The outline was frozen with the RTL, at 54% starting utilization of the
+# scan-inserted netlist. Its derivation is in the specification; a later
+# netlist only changes the utilization printed here.
+set die_width     290.520
+set die_height    72.630
+set core_margin   1.080
 set row_height    0.270
 set site_width    0.054
-set core_margin   1.080
 set tap_distance  25.0
 
-set tap_cell  [$db findMaster $tap_master]
-set tap_area  [expr {[um [$tap_cell getWidth]] * [um [$tap_cell getHeight]]}]
-
-# Die width is four times its height. The core is the die less the margin on
-# every side, so its width is 4 * core height + 6 * margin. Taps depend on the
-# outline, so the solution is iterated.
-set fixed_area [expr {$cell_area + $scan_growth + $macro_area}]
-set tap_total  0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-    set core_area   [expr {($fixed_area + $tap_total) / $utilization}]
-    set m           $core_margin
-    set core_height [expr {(-6.0 * $m + sqrt(36.0 * $m * $m + 16.0 * $core_area)) / 8.0}]
-    set rows        [expr {round($core_height / $row_height)}]
-    set core_height [expr {$rows * $row_height}]
-    set die_height  [expr {$core_height + 2.0 * $m}]
-    set sites       [expr {round(($aspect_ratio * $die_height - 2.0 * $m) / $site_width)}]
-    set core_width  [expr {$sites * $site_width}]
-    set die_width   [expr {$core_width + 2.0 * $m}]
-    set tap_total   [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
+set core_width  [expr {$die_width - 2.0 * $core_margin}]
+set core_height [expr {$die_height - 2.0 * $core_margin}]
+set rows        [expr {round($core_height / $row_height)}]
+set sites       [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+    error "core $core_width x $core_height um is off the row and site grid"
 }
+
+set tap_cell   [$db findMaster $tap_master]
+set tap_area   [expr {[um [$tap_cell getWidth]] * [um [$tap_cell getHeight]]}]
+set tap_total  [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
+set fixed_area [expr {$cell_area + $scan_growth + $macro_area}]
 set start_util [expr {($fixed_area + $tap_total) / ($core_width * $core_height)}]
 
 puts [format "Outline  die   %.3f x %.3f um (aspect %.3f)" $die_width $die_height \
@@ -91,7 +86,7 @@ puts [format "         core  %.3f x %.3f um, %d rows of %d sites" \
 puts [format "Area     cells %.1f um2, scan growth %.1f um2 (%d flops)" \
     $cell_area $scan_growth $plain_flops]
 puts [format "         macros %.1f um2, taps %.1f um2 (estimate)" $macro_area $tap_total]
-puts [format "         utilization %.2f %%" [expr {100.0 * $start_util}]]
+puts [format "         utilization %.2f %% of the frozen outline" [expr {100.0 * $start_util}]]
 
 set core_llx $core_margin
 set core_lly $core_margin
