@@ -9,10 +9,13 @@ set sdc_dir [file dirname [file normalize [info script]]]
 # Test controls
 # ------------------------------------------------------------------------------
 
-# Shift: resets come straight from their pins and the TAP clear is held off.
+# scan_mode is static for the whole test: resets come straight from their
+# pins and the TAP clear is held off.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift: every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is left free. The tester moves it between shift and capture at the
+# shift clock, so its tree is timed at SS and FF like any core input, and the
+# capture cycle at the shift clock is timed with it, across domains too.
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -54,6 +57,14 @@ set_input_delay  {*}$core_clock -max $shift_budget $core_inputs
 set_input_delay  {*}$core_clock -min 0             $core_inputs
 set_output_delay {*}$core_clock -max $shift_budget $core_outputs
 set_output_delay {*}$core_clock -min 0             $core_outputs
+
+# The TAP's TDO flop takes data on the falling edge of jtag_tck, inside the
+# half period that the budget leaves scan_en. The tester changes scan_en only
+# in a cycle in which it pulses no clock, so the first fall to see the change
+# is that of the next cycle.
+set_multicycle_path -setup 2 -from [get_ports scan_en] -fall_to [get_clocks jtag_tck]
+# Hold is checked against the fall before the change, as for one cycle.
+set_multicycle_path -hold  1 -from [get_ports scan_en] -fall_to [get_clocks jtag_tck]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite ports and AHB reset (ahb_hclk)

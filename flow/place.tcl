@@ -37,10 +37,11 @@ set scan_stitched [source_hook scan_stitch.tcl]
 # Repair and legalization
 # ==============================================================================
 
-# The mode constraints hold scan_en and scan_mode constant, and both port
-# buffering and repair leave constant nets alone. Freed here, they get port
-# buffers and trees for slew and fanout along the whole strip; later stages
-# read the mode constraints again.
+# Placement reads the functional constraints, which hold scan_en and
+# scan_mode constant, and both port buffering and repair leave constant nets
+# alone. Freed here, they get port buffers and trees for slew and fanout along
+# the whole strip. Later stages read every mode again, and the shift mode
+# times scan_en.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # Every port gets its own buffer beside the pin, so that the outside driver
@@ -61,9 +62,9 @@ foreach port [[ord::get_db_block] getBTerms] {
     }
 }
 
-# The scan controls are held constant in every mode SDC after this stage,
-# so later repair will not see their slew again; the margin keeps them
-# under the limit once routed wires replace the estimates.
+# scan_mode is held constant in every mode after this stage, so later repair
+# will not see its slew again; the margin keeps it under the limit once
+# routed wires replace the estimates.
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20
 detailed_placement

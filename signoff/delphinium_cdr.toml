@@ -129,9 +129,3 @@ scheme = "reset"
 from   = ["jtag_trst_n"]
 to     = ["u_tap.release_sync"]
 reason = "TRST clears the TAP asynchronously; its release is synchronized to TCK"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "ahb_hresetn"]
-modes  = ["capture"]
-reason = "in scan_mode the reset pins reach the registers directly so that the tester controls them; capture is clocked by the tester with the resets held"
