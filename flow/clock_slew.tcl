@@ -20,7 +20,10 @@ set_wire_values
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
+# The extracted wires reach the timer through a SPEF.
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $reports_dir/clock_slew.spef
+read_spef $reports_dir/clock_slew.spef
 
 # ------------------------------------------------------------------------------
 # Register and macro clock pins

@@ -25,7 +25,12 @@ foreach corner $corners {
 define_scenes $spef_names
 set_wire_values
 propagate_clocks
-if {![dict size $spef_names]} { extract_parasitics -ext_model_file $rcx_rules }
+# The extracted wires reach the timer through a SPEF.
+if {![dict size $spef_names]} {
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef [file rootname [stage_db out 7_eco.odb]]_before.spef
+    read_spef [file rootname [stage_db out 7_eco.odb]]_before.spef
+}
 report_scenes "before the ECO"
 
 set block      [ord::get_db_block]
@@ -137,4 +142,6 @@ write_verilog [file rootname $out_db].v
 merge_gds $out_db
 
 extract_parasitics -ext_model_file $rcx_rules
+write_spef [file rootname $out_db].spef
+read_spef [file rootname $out_db].spef
 report_scenes "after the ECO"

@@ -81,7 +81,10 @@ merge_gds $out_db
 # Final timing
 # ------------------------------------------------------------------------------
 
+# The extracted wires reach the timer through a SPEF.
 extract_parasitics -ext_model_file $rcx_rules
+write_spef [file rootname $out_db].spef
+read_spef [file rootname $out_db].spef
 report_clock_skew
 report_scenes "after extraction"
 
