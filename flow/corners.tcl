@@ -52,6 +52,27 @@ proc read_modes {} {
         read_sdc_checked $file -mode $mode
         lappend ::modes $mode
     }
+    set ::modes_wired [timer_has_wires]
+}
+
+# The timer has wires once most drivers carry parasitics.
+proc timer_has_wires {} {
+    with_output_to_variable text { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers} $text -> bare]} {
+        error "no parasitic annotation count in: $text"
+    }
+    expr {$bare < [llength [[ord::get_db_block] getNets]] / 2}
+}
+
+# Port budgets count from the register that at_mean_arrival finds nearest the
+# mean clock arrival while the SDC is read. Modes read before the stage has
+# its wires get a register that sits off the mean once the wires are in
+# (about 8 ps late at SS on r07), so they are read once more.
+proc refresh_port_budgets {} {
+    if {!$::clock_tree_built || $::modes_wired || ![timer_has_wires]} return
+    puts "modes read again for port budgets on wires"
+    read_modes
+    propagate_clocks
 }
 
 # One scene per mode and corner; spef maps a corner to a name of read_spef -name.
@@ -102,7 +123,11 @@ proc load_design {database tree_built {spef {}}} {
 }
 
 proc report_scenes {title} {
+    refresh_port_budgets
     puts "==== $title"
+    if {![timer_has_wires]} {
+        puts "WARNING: the timer has no wire parasitics; extracted ones reach it through write_spef and read_spef"
+    }
     foreach mode $::modes {
         foreach corner $::corners {
             puts "---- ${mode}_$corner"
