@@ -1,13 +1,14 @@
 # ==============================================================================
 # scan_control_slew.tcl
-# ECO edits: drive strength in the scan-control trees
+# ECO edits: drive strength in the scan_mode tree
 # ==============================================================================
 
-# Every mode holds scan_en and scan_mode constant, so repair after placement
-# leaves their trees alone, and a delay cell that repair had placed as a
-# branch driver there left 11 buffer inputs at 356 ps of slew against the
-# 320 ps limit (sign-off r06). Each buffer or delay cell of those trees that
-# drives more than two cells becomes a BUFx4.
+# Every mode holds scan_mode constant, so repair after placement leaves its
+# tree alone, and a delay cell that repair had placed as a branch driver in
+# such a tree left 11 buffer inputs at 356 ps of slew against the 320 ps
+# limit (sign-off r06). Each buffer or delay cell of the scan_mode tree that
+# drives more than two cells becomes a BUFx4. The shift mode times scan_en,
+# whose tree the flow's repair sizes.
 
 set eco_block  [ord::get_db_block]
 set eco_buffer BUFx4_ASAP7_75t_L
@@ -45,7 +46,7 @@ proc eco_tree_cells {block port_names} {
 }
 
 set eco_resized 0
-foreach inst [eco_tree_cells $eco_block {scan_en scan_mode}] {
+foreach inst [eco_tree_cells $eco_block {scan_mode}] {
     set master [[$inst getMaster] getName]
     if {[string match INV* $master] || [$inst isDoNotTouch]} continue
     set loads 0
