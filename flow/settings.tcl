@@ -22,6 +22,11 @@ file mkdir $results_dir $reports_dir
 
 set_thread_count [env_or THREADS 8]
 
+# Settings that only the tool in use understands
+foreach file [env_or TOOL_SETTINGS ""] {
+    source $file
+}
+
 # Stage database in and out, by default the chain's own names
 proc stage_db {direction default} {
     global results_dir
