@@ -45,7 +45,9 @@ SYNTH_RUN = SYNTH_TOP='$(TOP)' \
 
 # Each layout stage is one script of flow/, read with OpenROAD's command line:
 # $(call pnr_run,SCRIPT,LOG)
-pnr_run = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
+# flow/settings.tcl sources TOOL_SETTINGS, which hold the router's own commands.
+pnr_run = TOOL_SETTINGS='$(CURDIR)/tools/router_settings.tcl' \
+          $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 
 # ------------------------------------------------------------------------------
 # Simulation
