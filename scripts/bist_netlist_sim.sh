@@ -19,9 +19,9 @@ rtl_dir=${2:-rtl}
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 
-# SIM_NETLIST builds an executable from '-f LIST --top-module TOP -Mdir DIR -o
-# NAME'. SIM_NETLIST_ARGS go to that executable.
-simulator="${SIM_NETLIST:?SIM_NETLIST must hold the netlist simulator command}"
+# SIM_NETLIST_BUILDS names the builds to run, fourstate (SIM_NETLIST) and
+# twostate (SIM_NETLIST_TWOSTATE). SIM_NETLIST_ARGS go to every run.
+builds=${SIM_NETLIST_BUILDS:-fourstate twostate}
 run_args=${SIM_NETLIST_ARGS:-}
 time_limit=${SIM_TIMEOUT:-3600}
 model_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -63,26 +63,68 @@ filelist=$out/files.f
 # Build and run
 # ------------------------------------------------------------------------------
 
-log=$out/run.log
-if [ "${SIM_NETLIST_STEPS:-2}" = 1 ]; then
-    # A simulator that compiles and runs in one call
-    timeout "$time_limit" $simulator -f "$filelist" --top bist_netlist_tb $run_args > "$log" 2>&1
-    code=$?
-else
-    rm -rf "$out/obj"
-    timeout "$time_limit" $simulator -f "$filelist" --top-module bist_netlist_tb \
-        -Mdir "$out/obj" -o bist_sim > "$out/build.log" 2>&1
-    code=$?
-    [ $code -eq 124 ] && fail "build time-out after $time_limit s ($out/build.log)"
-    if [ $code -ne 0 ] || [ ! -x "$out/obj/bist_sim" ]; then
-        grep -m 10 "%Error" "$out/build.log"
-        fail "build exit $code ($out/build.log)"
+# A command with STEPS 1 compiles and runs in one call. Any other builds an
+# executable from '-f LIST --top-module TOP -Mdir DIR -o NAME'.
+run_build() {
+    local name=$1 simulator=$2 steps=$3 args=$4
+    local dir=$out/$name
+    local log=$dir/run.log
+    local code
+    mkdir -p "$dir" || return 1
+    if [ "$steps" = 1 ]; then
+        timeout "$time_limit" $simulator -f "$filelist" --top bist_netlist_tb $args > "$log" 2>&1
+        code=$?
+    else
+        rm -rf "$dir/obj"
+        timeout "$time_limit" $simulator -f "$filelist" --top-module bist_netlist_tb \
+            -Mdir "$dir/obj" -o bist_sim > "$dir/build.log" 2>&1
+        code=$?
+        if [ $code -eq 124 ]; then
+            echo "FAIL bist $design $name: build time-out after $time_limit s ($dir/build.log)"
+            return 1
+        fi
+        if [ $code -ne 0 ] || [ ! -x "$dir/obj/bist_sim" ]; then
+            grep -m 10 "%Error" "$dir/build.log"
+            echo "FAIL bist $design $name: build exit $code ($dir/build.log)"
+            return 1
+        fi
+        timeout "$time_limit" "$dir/obj/bist_sim" $args > "$log" 2>&1
+        code=$?
     fi
-    timeout "$time_limit" "$out/obj/bist_sim" $run_args > "$log" 2>&1
-    code=$?
-fi
-grep -E "^(BIST|FAIL)" "$log"
-[ $code -eq 124 ] && fail "run time-out after $time_limit s ($log)"
-[ $code -ne 0 ] && fail "simulation exit $code ($log)"
-grep -q "^PASS bist" "$log" && ! grep -q "^FAIL" "$log" || fail "no pass line or a failure in $log"
-grep "^PASS bist" "$log"
+    grep -E "^(BIST|FAIL)" "$log" | sed "s/^/$name: /"
+    if [ $code -eq 124 ]; then
+        echo "FAIL bist $design $name: run time-out after $time_limit s ($log)"
+        return 1
+    fi
+    if [ $code -ne 0 ]; then
+        echo "FAIL bist $design $name: simulation exit $code ($log)"
+        return 1
+    fi
+    if ! grep -q "^PASS bist" "$log" || grep -q "^FAIL" "$log"; then
+        echo "FAIL bist $design $name: no pass line or a failure in $log"
+        return 1
+    fi
+    passes+=("$(grep -m 1 "^PASS bist" "$log" | sed "s/^PASS bist: //") ($name)")
+}
+
+passes=()
+failed=()
+[ -n "$builds" ] || fail "SIM_NETLIST_BUILDS names no build"
+for build in $builds; do
+    case $build in
+        fourstate)
+            [ -n "${SIM_NETLIST:-}" ] || fail "SIM_NETLIST must hold the four-state simulator command"
+            run_build fourstate "$SIM_NETLIST" "${SIM_NETLIST_STEPS:-2}" "$run_args" || failed+=(fourstate)
+            ;;
+        twostate)
+            [ -n "${SIM_NETLIST_TWOSTATE:-}" ] || fail "SIM_NETLIST_TWOSTATE must hold the two-state build command"
+            run_build twostate "$SIM_NETLIST_TWOSTATE" 2 "${SIM_NETLIST_TWOSTATE_ARGS:-} $run_args" || failed+=(twostate)
+            ;;
+        *)
+            fail "unknown build $build in SIM_NETLIST_BUILDS"
+            ;;
+    esac
+done
+
+[ ${#failed[@]} -eq 0 ] || fail "${failed[*]} failed"
+echo "PASS bist $design: $(IFS=';'; echo "${passes[*]}" | sed 's/;/; /g')"

@@ -114,6 +114,67 @@ always @(posedge core_clk) core_cycles <= core_cycles + 1;
 
 integer errors = 0;
 
+// Controller states of IEEE 1149.1, followed from TMS for the trace
+localparam [3:0] TLR = 4'd0,  RTI = 4'd1,  SDS = 4'd2,  CDR = 4'd3,
+                 SDR = 4'd4,  E1D = 4'd5,  PDR = 4'd6,  E2D = 4'd7,
+                 UDR = 4'd8,  SIS = 4'd9,  CIR = 4'd10, SIR = 4'd11,
+                 E1I = 4'd12, PIR = 4'd13, E2I = 4'd14, UIR = 4'd15;
+
+function [3:0] tap_next;
+    input [3:0] state;
+    input       tms;
+    begin
+        case (state)
+            TLR:     tap_next = tms ? TLR : RTI;
+            RTI:     tap_next = tms ? SDS : RTI;
+            SDS:     tap_next = tms ? SIS : CDR;
+            CDR:     tap_next = tms ? E1D : SDR;
+            SDR:     tap_next = tms ? E1D : SDR;
+            E1D:     tap_next = tms ? UDR : PDR;
+            PDR:     tap_next = tms ? E2D : PDR;
+            E2D:     tap_next = tms ? UDR : SDR;
+            UDR:     tap_next = tms ? SDS : RTI;
+            SIS:     tap_next = tms ? TLR : CIR;
+            CIR:     tap_next = tms ? E1I : SIR;
+            SIR:     tap_next = tms ? E1I : SIR;
+            E1I:     tap_next = tms ? UIR : PIR;
+            PIR:     tap_next = tms ? E2I : PIR;
+            E2I:     tap_next = tms ? UIR : SIR;
+            default: tap_next = tms ? SDS : RTI;
+        endcase
+    end
+endfunction
+
+function [8*16-1:0] tap_name;
+    input [3:0] state;
+    begin
+        case (state)
+            TLR:     tap_name = "Test-Logic-Reset";
+            RTI:     tap_name = "Run-Test/Idle";
+            SDS:     tap_name = "Select-DR-Scan";
+            CDR:     tap_name = "Capture-DR";
+            SDR:     tap_name = "Shift-DR";
+            E1D:     tap_name = "Exit1-DR";
+            PDR:     tap_name = "Pause-DR";
+            E2D:     tap_name = "Exit2-DR";
+            UDR:     tap_name = "Update-DR";
+            SIS:     tap_name = "Select-IR-Scan";
+            CIR:     tap_name = "Capture-IR";
+            SIR:     tap_name = "Shift-IR";
+            E1I:     tap_name = "Exit1-IR";
+            PIR:     tap_name = "Pause-IR";
+            E2I:     tap_name = "Exit2-IR";
+            default: tap_name = "Update-IR";
+        endcase
+    end
+endfunction
+
+// +tap_trace prints each TCK cycle that tap_step drives: the state during
+// the cycle, TMS and TDI as driven and TDO as read at its rising edge.
+reg [3:0] tap_state = TLR;
+reg       tap_trace = 1'b0;
+integer   tap_steps = 0;
+
 // TMS and TDI change on the falling edge, and TDO is read at the rising
 // edge that shifts the register.
 task tap_step;
@@ -126,6 +187,18 @@ task tap_step;
         jtag_tdi = tdi;
         @(posedge jtag_tck);
         tdo = jtag_tdo;
+        tap_steps = tap_steps + 1;
+        if (tap_trace) begin
+            $display("TAP %0d %0s tms=%b tdi=%b tdo=%b", tap_steps, tap_name(tap_state), tms, tdi, tdo);
+        end
+        tap_state = tap_next(tap_state, tms);
+    end
+endtask
+
+task tap_phase;
+    input [8*48-1:0] label;
+    begin
+        if (tap_trace) $display("TAP phase %0s", label);
     end
 endtask
 
@@ -249,6 +322,7 @@ integer    i;
 initial begin
     if (!$value$plusargs("cycle_limit=%d", limit)) limit = CYCLE_LIMIT;
     if (limit > CYCLE_LIMIT) limit = CYCLE_LIMIT;
+    tap_trace = $test$plusargs("tap_trace");
 
     // Resets, with a falling edge at 1 ps for the asynchronous clears
     #0.001;
@@ -259,6 +333,7 @@ initial begin
     core_rst_n  = 1'b1;
     ahb_hresetn = 1'b1;
     jtag_trst_n = 1'b1;
+    tap_phase("Test-Logic-Reset to Run-Test/Idle");
     for (i = 0; i < 5; i = i + 1) tap_step(1'b1, 1'b0, shifted[0]);
     tap_idle;
 
@@ -271,11 +346,14 @@ initial begin
     end
 
     // IDCODE, selected by the test reset
+    tap_phase("IDCODE after Test-Logic-Reset");
     tap_data(32, 32'd0, shifted);
+    $display("BIST IDCODE %h", shifted);
     if (shifted !== IDCODE_VALUE) begin
         $display("FAIL IDCODE %h, expected %h", shifted, IDCODE_VALUE);
         errors = errors + 1;
     end
+    tap_phase("IR IDCODE, IDCODE");
     tap_instruction(IR_IDCODE);
     tap_data(32, 32'd0, shifted);
     if (shifted !== IDCODE_VALUE) begin
@@ -284,19 +362,24 @@ initial begin
     end
 
     // Status before the run
+    tap_phase("IR MBIST_STATUS, status before the start");
     tap_instruction(IR_MBIST_STATUS);
     tap_data(16, 32'd0, shifted);
+    $display("BIST status before start %h", shifted[15:0]);
     if (shifted[1:0] !== 2'b00) begin
         $display("FAIL status before start %h", shifted[15:0]);
         errors = errors + 1;
     end
 
     // Start: bit 0 start, bits 12:1 mask
+    tap_phase("IR MBIST_CTRL, start with every macro");
     tap_instruction(IR_MBIST_CTRL);
     tap_data(13, {19'd0, MASK_ALL, 1'b1}, shifted);
     start_cycle = core_cycles;
+    $display("BIST MBIST_CTRL written %h, captured %h", {MASK_ALL, 1'b1}, shifted[12:0]);
 
     // Poll until done and not busy
+    tap_phase("IR MBIST_STATUS, polls");
     tap_instruction(IR_MBIST_STATUS);
     status = 16'd0;
     polls  = 0;
@@ -304,6 +387,7 @@ initial begin
         tap_data(16, 32'd0, shifted);
         status = shifted[15:0];
         polls  = polls + 1;
+        $display("BIST poll %0d status %h at core_clk cycle %0d", polls, status, core_cycles - start_cycle);
     end
     elapsed = core_cycles - start_cycle;
 
@@ -315,6 +399,10 @@ initial begin
     end
     if (status[2] !== 1'b0) begin
         $display("FAIL BIST request rejected");
+        errors = errors + 1;
+    end
+    if (status[3] !== 1'b0) begin
+        $display("FAIL status bit 3 is not 0");
         errors = errors + 1;
     end
     for (i = 0; i < MACROS; i = i + 1) begin
@@ -337,11 +425,14 @@ initial begin
         errors = errors + 1;
     end
 
+    // Some simulators go on behind $finish, so the fatal call is kept apart.
     if (errors == 0) begin
         $display("PASS bist: %0d macros clean in %0d core_clk cycles", MACROS, elapsed);
         $finish;
     end
-    $fatal(1, "FAIL bist: %0d errors", errors);
+    else begin
+        $fatal(1, "FAIL bist: %0d errors", errors);
+    end
 end
 
 // Guard against a hung run: well past the cycle limit
