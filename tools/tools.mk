@@ -92,11 +92,18 @@ EQUIV_RUN = EQUIV_DIR='$(EQUIV_DIR)' \
 # Own netlist checks
 # ------------------------------------------------------------------------------
 
-# Four-state runs after reset, and BIST through the TAP on a netlist. The
-# netlist BIST runs in the four-state simulator, since a two-state build of
-# the netlist with the kit's cell models missed every coefficient RAM read.
+# Four-state runs after reset, and BIST through the TAP on a netlist.
 SIM_FOURSTATE       ?= $(SIM_TOOL) sim --seed 1 --threads 4 --build-threads 4
 SIM_NETLIST         ?= $(SIM_TOOL) sim --seed 1 --threads 4 --build-threads 4
 SIM_NETLIST_STEPS   ?= 1
 SCAN_SIM_VERILATE   ?= $(SIM_TOOL) verilate
 export SIM_FOURSTATE SIM_NETLIST SIM_NETLIST_STEPS SCAN_SIM_VERILATE
+
+# The netlist BIST runs in each build that SIM_NETLIST_BUILDS names: fourstate
+# with SIM_NETLIST, twostate with a verilate build from a random start.
+SIM_NETLIST_TWOSTATE      ?= $(SIM_TOOL) verilate --binary --timing -j 4 \
+                             --x-assign unique --x-initial unique \
+                             -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
+SIM_NETLIST_TWOSTATE_ARGS ?= +verilator+rand+reset+2 +verilator+seed+1
+SIM_NETLIST_BUILDS        ?= fourstate twostate
+export SIM_NETLIST_TWOSTATE SIM_NETLIST_TWOSTATE_ARGS SIM_NETLIST_BUILDS
