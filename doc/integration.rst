@@ -7,6 +7,14 @@
 Integration notes
 =========================
 
+Delphinium-CDR is handed to the chip as one hard block, ``delphinium_cdr``,
+290.52 x 72.63 um in ASAP7. Its signal pins stand on the north, south and
+west edges, and its supply is a set of M9 straps that the chip's bumps feed
+from above. The ASIC carries four copies, one per input channel. The
+figures below come from run r07 unless a table names another run. The
+tables taken from the layout are written by ``make integration-tables``
+into ``doc/integration_tables.rst``.
+
 1. Views
 ========
 
@@ -19,7 +27,7 @@ View                                  Content
 ``delphinium_cdr.gds``                layout; the twelve macros are black boxes whose
                                       GDS comes from the memory provider
 ``delphinium_cdr.lef``                abstract with signal pins on M4 and M5, supply on M9
-``delphinium_cdr_slow.lib``          timing models at SS, TT and FF, each written in
+``delphinium_cdr_slow.lib``           timing models at SS, TT and FF, each written in
 ``delphinium_cdr_typical.lib``        a session with one corner loaded
 ``delphinium_cdr_fast.lib``
 ``delphinium_cdr.v``                  final netlist
@@ -32,54 +40,615 @@ View                                  Content
 The timing models are written from constraints without the port driving
 cells, so that an arc does not include the driver of the clock port.
 
-2. Rules for the surrounding logic
+2. Supply and bumps
+===================
+
+VDD and VSS are M9 straps across the block's full height, and they are its
+supply pins. The straps are listed below, with
+positions relative to the block's origin (the south-west corner of the die).
+
+.. include:: integration_tables.rst
+   :start-after: .. supply begin
+   :end-before: .. supply end
+
+Sign-off's static IR analysis fed each rail from bumps on a 50 um grid over
+the block, VDD and VSS alternating in a checkerboard. Each bump feeds its
+rail at four points on each M9 strap of that rail that crosses its 16 um
+pad footprint. ``scripts/bump_sources.py`` places the grid about the die's
+centre and writes the feed points into ``signoff/delphinium_cdr.power.toml``.
+The table below gives the bumps that the analysis assumed and the feed points
+of each.
+
+.. include:: integration_tables.rst
+   :start-after: .. bumps begin
+   :end-before: .. bumps end
+
+The chip's bump grid must put a bump of the right rail on each of these
+positions, so the block is placed on the grid as the next table gives. The
+grid is symmetric about the block's north-south centre line, so a copy
+mirrored east to west (MY) keeps each bump on its rail. A copy flipped
+north to south (MX or R180) would put VSS bumps over VDD straps.
+
+.. include:: integration_tables.rst
+   :start-after: .. grid begin
+   :end-before: .. grid end
+
+3. Workload power and IR drop
+=============================
+
+Sign-off read the power of the full-rate four-lane workload, the
+testbench's ``workload`` run, in mode func at TT with parasitics that it
+extracted. Activity from 20,009 ns of that run was annotated on all 211,648
+pins that power was read at.
+
+The twelve macros are the kit's abstracts, with typical-only Liberty views.
+Their power was read from those views' internal and leakage power, and the
+limits (``[power] macro_mw``) add the requirement's 1.2 mW for each macro on
+top, so both counts stand in the total. The macro figures are estimates. The
+split below is taken from sign-off's ``report.json`` and its table of
+instance power.
+
+========================================================  ==========  =======
+Part                                                      Power (mW)  Share
+========================================================  ==========  =======
+Standard cells: clock tree                                3.25
+Standard cells: sequential                                7.97
+Standard cells: combinational                             0.76
+Standard cells, total                                     11.98       14.0%
+Macros: Liberty internal power, 8 register files          45.89
+Macros: Liberty internal power, 4 coefficient RAMs        11.47
+Macros: Liberty leakage and pin switching                 1.62
+Macros: 1.2 mW each from the limits                       14.40
+Macros, total                                             73.38       86.0%
+Block                                                     85.36       100%
+========================================================  ==========  =======
+
+Each register file reads 5.74 mW of internal power and each coefficient RAM
+2.87 mW. The grid was sized for a workload of about 40 mW with 1.2 mW per
+macro, so the drop below was read at about twice the planned current.
+
+The limit is 3% per rail at 1.25 times the workload's power, which is 2.4%
+at the workload since static drop is linear in current. The analysis fed
+each rail at its 56 points with ideal supplies, and gave the drops below.
+
+=====  ======================  ======================  ======================================
+Rail   Drop at the workload    At 1.25 x, scaled       Worst point (um)
+=====  ======================  ======================  ======================================
+VDD    2.15% (15.0 mV)         2.68%                   ``macro_clock_buf4367`` (99.36, 64.53)
+VSS    2.06% (14.4 mV)         2.57%                   lane 3 coefficient RAM (280.96, 54.96)
+=====  ======================  ======================  ======================================
+
+The drop of the chip's bumps and grid adds to the block's, so the chip's
+share of the supply budget must leave room for these figures.
+
+4. Pins
+=======
+
+Every signal pin is a single shape whose outer end lies on the die edge, on
+M5 at the north and south edges and on M4 at the west edge. The east edge
+has no pins. Pin centres lie on the M5 tracks (x = 0.012 + 0.048 k um) or the
+M4 tracks (y = 0.012 + 0.048 k um). The table gives each port's pins by
+edge, with positions measured along the edge from the block's origin (x on
+the north and south edges, y on the west edge). A range runs from the lowest
+bit to the highest.
+
+.. include:: integration_tables.rst
+   :start-after: .. pins begin
+   :end-before: .. pins end
+
+5. Clocks and port budgets
+==========================
+
+5.1 Clock latency
+-----------------
+
+Each clock port drives a tree of its own. The top balances its clocks against
+the latency below, which ``flow/clock_latency.tcl`` measured on the final
+database in mode func, one corner in each timer session, with parasitics
+extracted by the router. A pin's latency is the arrival of the port's rising
+edge, midway between its early and late arrival, which the 5% derate spreads
+apart. Registers are the edge-triggered flops of each clock. The macros'
+clock pins are listed apart, since the tree taps them early to give hold at
+their inputs.
+
+.. include:: integration_tables.rst
+   :start-after: .. latency begin
+   :end-before: .. latency end
+
+Sign-off's mean register arrival for the same run agrees within 1 ps for
+``core_clk`` and ``ahb_hclk``, and reads ``jtag_tck`` 3.0 to 3.4 ps later.
+
+5.2 Modes
+---------
+
+The block is signed off in four modes. Values that a mode fixes by case
+analysis are constants for the tester and the chip.
+
+=========  ====================  ==================================  =============  =============  ====================
+Mode       Constraints           Clocks                              ``scan_mode``  ``scan_en``    Resets
+=========  ====================  ==================================  =============  =============  ====================
+func       ``func.sdc``          functional periods, asynchronous    0              0              asynchronous inputs
+bist       ``bist.sdc``          functional periods, asynchronous    0              0              asynchronous inputs
+capture    ``capture.sdc``       functional periods, asynchronous    1              0              held at 1
+shift      ``shift.sdc``         all three at 10 ns, in phase        1              timed input    timed inputs
+=========  ====================  ==================================  =============  =============  ====================
+
+The functional periods are 0.9375 ns for ``core_clk``, 2.5 ns for
+``ahb_hclk`` and 20 ns for ``jtag_tck``.
+
+5.3 Port budgets
+----------------
+
+Each budget below is the maximum input or output delay of the port. It
+counts from the clock's edge at the block's registers, because each mode
+file takes the register nearest the mean latency as the reference pin
+(``set_input_delay -reference_pin``). At the port, the budget therefore
+starts one mean register latency (section 5.1) after the clock port's edge.
+Every minimum delay is 0.
+
+======================================  ===========  ==============  ==============  =======
+Ports                                   Clock        func and bist   capture         shift
+======================================  ===========  ==============  ==============  =======
+``smp_*``                               core_clk     375 ps          375 ps          5 ns
+``sym_*``                               core_clk     420 ps          420 ps          5 ns
+AHB data and handshake ports            ahb_hclk     1,250 ps        1,250 ps        5 ns
+``jtag_tms``, ``jtag_tdi``              jtag_tck     10 ns           10 ns           5 ns
+``jtag_tdo``                            jtag_tck     10 ns           10 ns           5 ns
+                                        falling
+``scan_in*``, ``scan_out*``             core_clk     468.75 ps       468.75 ps       5 ns
+``scan_en``                             core_clk     constant 0      constant 0      5 ns
+``scan_mode``                           core_clk     constant 0      constant 1      constant 1
+``core_rst_n``                          core_clk     937.5 ps        constant 1      5 ns
+``ahb_hresetn``                         ahb_hclk     2.5 ns          constant 1      5 ns
+``jtag_trst_n``                         jtag_tck     20 ns           constant 1      5 ns
+======================================  ===========  ==============  ==============  =======
+
+The resets enter through synchronizers, so in func and bist they have no
+input delay. A maximum delay of one period of their clock bounds the
+wire from the pin, with no hold check. ``jtag_tdo`` is timed against the
+falling edge of ``jtag_tck`` (section 6.3).
+
+6. Rules for the surrounding logic
 ==================================
 
-The rules below are part of the interface. Each follows from a case that
-the block cannot handle alone.
+6.1 Resets
+----------
 
-* The acquisition memory controller clears its request queue when
-  ``core_rst_n`` is asserted. No register of the block survives the reset
-  to tell a stale return from a new one.
-* ``core_rst_n`` is held low for at least 24 ``core_clk`` cycles with
-  ``ahb_hclk`` running, and ``ahb_hresetn`` for at least 9 ``ahb_hclk``
-  cycles with ``core_clk`` running. Shorter resets can leave one bridge half
-  out of reset before the other has cleared.
+All resets are active low and asynchronous at their pins. ``core_rst_n`` and
+``ahb_hresetn`` act synchronously after their synchronizers, and
+``jtag_trst_n`` clears the TAP at once. Each reset must stay low for the
+length below with the listed clocks running. A shorter core or AHB reset can
+leave one half of the AHB bridge out of reset before the other has cleared.
+
+================  ===========================================  ==============================
+Reset             Minimum length                               Clocks that must run
+================  ===========================================  ==============================
+``core_rst_n``    24 ``core_clk`` cycles and 9 ``ahb_hclk``     ``core_clk``, ``ahb_hclk``
+``ahb_hresetn``   9 ``ahb_hclk`` cycles and 24 ``core_clk``     ``ahb_hclk``, ``core_clk``
+``jtag_trst_n``   one ``jtag_tck`` period (20 ns)              none for the TAP's own clear
+================  ===========================================  ==============================
+
+The acquisition memory controller must clear its request queue whenever
+``core_rst_n`` is asserted. No register of the block survives the reset to
+tell a stale return from a new one.
+
+6.2 Layers and keep-outs
+------------------------
+
+The block's routing and its abstract leave the chip the following.
+
+==========================  ==========================================================
+Item                        Rule
+==========================  ==========================================================
+Signal routing              M2 to M7 inside the block (clock nets M4 to M7); M1 holds
+                            only the cells' pins
+Supply                      M8 and M9 only; the M9 straps are the supply pins
+Abstract                    obstructs M1 to M9 over the whole outline, as
+                            ``make views`` wrote it for run r06, so the chip routes
+                            nothing across the block
+Signal pin access           from outside the outline, on M5 at the north and south
+                            edges and on M4 at the west edge
+Core                        1.08 um inside the die on every side
+Macro keep-outs             1.08 um around each of the twelve macros, with the cell
+                            rows cut to match
+Macro orientation           R0 or MY, so that the macros' M4 pins stay horizontal
+==========================  ==========================================================
+
+6.3 Other rules
+---------------
+
 * ``jtag_tdo`` changes on the falling edge of ``jtag_tck``. The chip's TAP
-  link re-times it on a falling edge, so the 10 ns output budget counts from
-  one falling edge to the next. Counted against the rising edge the budget
-  would be zero.
+  link re-times it on a falling edge, so the 10 ns output budget counts
+  from one falling edge to the next. Counted against the rising edge the
+  budget would be zero.
 * Software keeps the loop's step between 1 and 7 samples per symbol and
   writes lane registers only while the lane is idle. It reloads the
   coefficients after BIST.
 
-3. Test
-=======
+7. Scan test
+============
 
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted
-with ``scan_mode`` and ``scan_en`` high at 100 MHz, with all three clocks
-driven by the tester. Every scan flop is an ``SDFH`` whose QN output feeds
-the next, so the data inverts at each flop; ``scan_chains.txt`` gives the
-polarity of every position and of each chain's output. A ``DLLx1`` lockup
-latch stands wherever a chain passes from one clock domain to another, and
-every chain ends on a ``core_clk`` flop. In ``scan_mode`` each reset pin
-asserts its domain's reset directly, and the last stage of each reset
-synchronizer is shifted to 0.
+7.1 Chains
+----------
 
-BIST is started and read through the TAP. The sequence below runs March C-
-on all twelve macros and takes 3,348 ``core_clk`` cycles in the netlist
-simulation of run r05, against a limit of 50,000.
+Every flop of the block is on one of 16 scan chains, from ``scan_in[i]`` to
+``scan_out[i]``. Plain flops are ``SDFH`` scan flops. The TAP's
+asynchronous-clear flops keep their cell and have a scan multiplexer in
+front. The flops are ordered by placement: the strip is walked in a
+serpentine along its length, and each chain takes the next stretch from the
+west. Within a chain the flops of each clock domain run together, and each
+chain ends on a ``core_clk`` flop. A synchronizer's first stage never ends a
+chain or a domain run.
 
-=====  =====================================================================
+A ``DLLx1`` lockup latch (``scan_lockup_<chain>_<position>``) stands wherever
+a chain passes from one clock to another. It is clocked by the launching
+flop's clock and is transparent while that clock is low, so it holds the bit
+for half a period after the launching edge. None is needed from a
+falling-edge flop to a rising-edge one, or from a rising-edge flop to a
+falling-edge flop of its own clock.
+
+In run r07 the chains hold 630 or 631 flops, 10,085 in all: 9,895 on
+``core_clk``, 109 on ``ahb_hclk``, 80 on the rising and 1 on the falling edge
+of ``jtag_tck``. Chains 0 and 1 start with ``ahb_hclk`` flops, chains 3 and 7
+with ``jtag_tck`` flops, and each of chains 0, 1 and 3 has one lockup latch.
+The falling-edge flop is ``u_tap.tdo_q`` in chain 7.
+
+``SDFH`` has only a QN output. Each flop takes its scan input and drives the
+next flop's scan input from QN, so the chain inverts at every flop. The
+lockup latches and the ``scan_out`` buffers do not invert.
+
+7.2 Chain file
+--------------
+
+``scripts/scan_chains.py`` traces the chains in the final DEF and writes
+``scan_chains.txt`` among the views. After a few comment lines and the line
+``chains 16``, the file holds a summary with one line per chain, then one
+section per chain. The summary gives the chain, its length in flops, its
+lockup latches, the polarity of ``scan_out`` and the domains in chain order.
+Each section starts with a line such as::
+
+    chain 7 in scan_in[7] out scan_out[7] length 630 cycles 629 polarity +
+
+and lists the chain from ``scan_in`` to ``scan_out``, one element a line,
+with the fields below.
+
+==============  ================================================================
+Field           Meaning
+==============  ================================================================
+``position``    flop index from ``scan_in``, 0 first; ``lockup`` for a lockup
+                latch, which takes no position
+``polarity``    ``+`` if the element holds the bit as applied at ``scan_in``,
+                ``-`` if it holds the complement (a flop's value is Q, the
+                complement of its QN output)
+``domain``      clock port behind the element's clock pin; ``/fall`` marks a
+                falling-edge flop; a lockup latch shows its launching domain
+``first``       ``yes`` for a synchronizer first stage
+``instance``    instance name in the final netlist
+``length``      flops in the chain
+``cycles``      shift cycles from ``scan_in`` to ``scan_out``
+chain polarity  ``+`` if ``scan_out`` gives the bit as applied, ``-`` if it gives
+                the complement
+==============  ================================================================
+
+A bit applied at ``scan_in`` for rising edge k of the shift clock appears
+at ``scan_out`` after rising edge k + cycles - 1. The flop at position p
+holds it inverted when p is odd, so a chain of odd length returns it
+inverted at ``scan_out``. In run r07 chains 0 to 4 (631 flops) invert and
+chains 5 to 15 (630 flops) do not. Chain 7 needs one cycle less than its
+length, because its falling-edge flop takes the bit half a period after the
+``jtag_tck`` flop before it. The pattern generator should take polarity and
+cycles from the file rather than from these rules.
+
+7.3 Shift
+---------
+
+A test holds ``scan_mode`` high from the first shift to the last capture.
+During shift:
+
+* ``scan_en`` is high. The flops take their scan inputs and the clock
+  gates are open.
+* ``core_clk``, ``ahb_hclk`` and ``jtag_tck`` all run at 100 MHz from one
+  tester source. ``shift.sdc`` creates the three clocks in phase at their
+  ports, so the chip must bring them to the ports with their edges together.
+  The lockup latches cover the difference of latency inside the block.
+* Inputs, ``scan_in`` and ``scan_en`` among them, change after a rising edge
+  of the shift clock and settle within 5 ns. ``scan_en`` changes only in a
+  tester cycle in which no clock pulses, because the TAP's falling-edge TDO
+  flop takes data inside that window. ``shift.sdc`` checks that flop
+  against the fall of the next cycle. ``scan_out`` is valid from 5 ns
+  after a rising edge to the next one, and is strobed in that half period.
+  The shift simulation of the netlist strobes it at the falling edge.
+* ``core_rst_n``, ``ahb_hresetn`` and ``jtag_trst_n`` are held high. In
+  ``scan_mode`` the TAP's asynchronous clear is inactive whatever
+  ``jtag_trst_n`` does, and a low core or AHB reset pin asserts that domain's
+  reset directly, without its synchronizer.
+* The TAP controller, instruction register and update registers are on the
+  chains and shift like any other flop. ``jtag_tms`` and ``jtag_tdi`` are
+  held constant (the shift simulation holds ``jtag_tms`` high and
+  ``jtag_tdi`` low), and ``jtag_tdo``, which follows ``u_tap.tdo_q``, is not
+  compared.
+
+A load takes as many shift cycles as the longest chain needs, 631 in run
+r07. The macros are not on the chains, and their enables are not blocked in
+``scan_mode``, so shifting can write them.
+
+7.4 Capture
+-----------
+
+Capture is launch-on-capture. After the last shift edge ``scan_en`` falls
+in a cycle with no clock pulse, timed as an input at the shift clock, and the
+flops take their functional data. The clock gates then follow their functional enables.
+
+* ``capture.sdc`` times each clock alone at its functional period. As in
+  mode func, paths between clocks are only bounded in delay, with no hold
+  check. An at-speed capture therefore pulses one clock twice at its
+  functional period, first to launch and then to capture, while the other
+  two clocks stay still, and flops that capture from another clock's
+  domain are masked.
+* A capture at the shift clock, with all three clocks pulsing together at
+  100 MHz and ``scan_en`` low, is timed in mode shift, across domains too.
+* The tester holds ``core_rst_n``, ``ahb_hresetn`` and ``jtag_trst_n`` at
+  their inactive level, high, from the end of shift to the end of capture.
+  ``capture.sdc`` sets all three to 1 by case analysis, so no reset edge is
+  timed against the capture clocks.
+* With the pins high, a domain's reset in capture comes only from its
+  synchronizer stages (``u_core_reset.stage``, ``u_ahb_reset.stage``), which
+  are on the chains. A pattern that loads both stages with 0 keeps the
+  reset off through capture, and a 1 in either stage asserts the reset once
+  it reaches the last stage. The TAP's asynchronous clear stays inactive.
+
+8. TAP and memory BIST
+======================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0101 and holds IDCODE after Test-Logic-Reset. Its instructions are
+listed below.
+
+============  ======  =====  ===========================================================
+Instruction   Code    Bits   Data register
+============  ======  =====  ===========================================================
+IDCODE        0001    32     0x1DC0D001
+MBIST_CTRL    0010    13     [0] start, [12:1] macro mask
+MBIST_STATUS  0011    16     [0] done, [1] busy, [2] rejected, [3] 0, [15:4] fail flags
+BYPASS        1111    1      bypass; every other code selects it too
+============  ======  =====  ===========================================================
+
+The IDCODE value holds these fields.
+
+=======  =====================  ==========
+Bits     Field                  Value
+=======  =====================  ==========
+31:28    version                0x1
+27:12    part number            0xDC0D
+11:1     manufacturer identity  0x000
+0        fixed                  1
+=======  =====================  ==========
+
+8.1 BIST sequence
+-----------------
+
+Each lane holds a March C- engine for its three macros, so the twelve macros
+are tested in parallel. A run applies the six March C- elements to every word
+of each macro twice, with a solid background and then with a checkerboard. The run is started
+and read through the TAP alone, and the steps below are those of the netlist
+testbench ``tests/bist_netlist_tb.v``.
+
+=====  ======================================================================
 Step   Action
-=====  =====================================================================
-1      Load the instruction MBIST_CTRL (0010).
-2      Shift 13 bits: bit 0 set (start), bits 12:1 the macro mask (0xFFF).
-3      Load MBIST_STATUS (0011) and shift 16 bits until bit 0 (done) is set
-       and bit 1 (busy) is clear.
-4      Bits 15:4 give the fail flag of each macro, lane l's even bank, odd
-       bank and coefficient RAM at bits 4 + 3l, 5 + 3l and 6 + 3l.
-=====  =====================================================================
+=====  ======================================================================
+1      Hold TMS high for five TCK cycles (Test-Logic-Reset), then low for one
+       (Run-Test/Idle). IDCODE is then selected and can be read at once.
+2      Load MBIST_CTRL (0010) into the instruction register.
+3      Shift 13 bits of 0x1FFF into MBIST_CTRL, which is start (bit 0) and the
+       mask of all twelve macros (bits 12:1). Update-DR raises the request.
+4      Load MBIST_STATUS (0011).
+5      Shift 16 bits of MBIST_STATUS until bit 0 (done) is set and bit 1
+       (busy) is clear. Each scan takes 21 TCK cycles from Run-Test/Idle back
+       to Run-Test/Idle.
+6      A pass reads 0x0001. Any other word fails, and bit 4 + 3l + m names
+       lane l's even bank (m = 0), odd bank (1) or coefficient RAM (2).
+=====  ======================================================================
 
-A request made while a lane runs is acknowledged and refused, and sets bit 2
-(rejected).
+8.2 Cycle count
+---------------
+
+The run was simulated on the final netlist of run r07 (``7_eco.v``), with
+``core_clk`` at 0.938 ns, TCK at 20 ns and ``ahb_hclk`` at 2.5 ns. The status
+scans read the words below, counted in ``core_clk`` cycles from the end of the
+MBIST_CTRL scan to the end of each status scan. The four-state build and the
+two-state build from a random start read the same words at the same cycles.
+
+====  ===============  ======  =====================
+Scan  core_clk cycle   Status  Meaning
+====  ===============  ======  =====================
+1     661              0x0002  busy
+2     1,109            0x0002  busy
+3     1,557            0x0002  busy
+4     2,004            0x0002  busy
+5     2,452            0x0002  busy
+6     2,900            0x0002  busy
+7     3,348            0x0001  done, no macro failed
+====  ===============  ======  =====================
+
+Done is first read 3,348 ``core_clk`` cycles after the start, against a limit
+of 50,000. The status is captured in Capture-DR, so the engines finished
+between the captures of the sixth and the seventh scan, and the figure is
+exact only to one scan (448 ``core_clk`` cycles at these clocks).
+The first scan is later than the others because it follows the load of
+MBIST_STATUS. The status before the start reads 0x0000.
+
+8.3 Status after a planted fault
+--------------------------------
+
+The macro models can hold one bit of every word of a named macro at a fixed
+value, so that a failing run can be seen. The plusargs below are read by each
+model instance, and have no effect when absent.
+
+=========================  ==========================================================
+Plusarg                    Meaning
+=========================  ==========================================================
+``+stuck_macro=NAME``      instance whose hierarchical name ends in NAME, for example
+                           ``u_lane[1].u_lane.u_coef.u_ram.u_macro``
+``+stuck_bit=N``           bit held, 0 to 63 (default 0)
+``+stuck_value=V``         value held, 0 or 1 (default 0)
+=========================  ==========================================================
+
+The netlist check passes them on through ``SIM_NETLIST_ARGS``, for example
+``SIM_NETLIST_ARGS="+stuck_macro=u_lane[1].u_lane.u_coef.u_ram.u_macro
++stuck_bit=17 +stuck_value=1" scripts/bist_netlist_sim.sh netlist NETLIST``.
+The final status words read from the r07 netlist are listed below. Each
+planted run took the same 3,348 cycles and failed the check.
+
+==========================================  ======  ======  ===================
+Planted fault                               Macro   Status  Builds
+==========================================  ======  ======  ===================
+none                                        none    0x0001  four- and two-state
+lane 1 coefficient RAM, bit 17 stuck at 1   5       0x0201  four- and two-state
+lane 2 odd bank, bit 63 stuck at 0          7       0x0801  four-state
+==========================================  ======  ======  ===================
+
+8.4 TAP streams
+---------------
+
+The tables below were printed by the netlist testbench with ``+tap_trace``
+during the r07 run. A step is one TCK cycle. The state is that of the TAP
+controller during the cycle, TMS and TDI are driven after the falling edge,
+and TDO is read at the rising edge. Registers shift least significant bit
+first. Between the groups of steps the TAP waits in Run-Test/Idle with TMS
+low while TCK runs on.
+
+The first table reads IDCODE straight after Test-Logic-Reset. The TDO bits of
+steps 10 to 41, taken from the last to the first, give 0x1DC0D001.
+
+====  ================  ===  ===  ===
+Step  State             TMS  TDI  TDO
+====  ================  ===  ===  ===
+1     Test-Logic-Reset  1    0    0
+2     Test-Logic-Reset  1    0    0
+3     Test-Logic-Reset  1    0    0
+4     Test-Logic-Reset  1    0    0
+5     Test-Logic-Reset  1    0    0
+6     Test-Logic-Reset  0    0    0
+7     Run-Test/Idle     1    0    0
+8     Select-DR-Scan    0    0    0
+9     Capture-DR        0    0    0
+10    Shift-DR          0    0    1
+11    Shift-DR          0    0    0
+12    Shift-DR          0    0    0
+13    Shift-DR          0    0    0
+14    Shift-DR          0    0    0
+15    Shift-DR          0    0    0
+16    Shift-DR          0    0    0
+17    Shift-DR          0    0    0
+18    Shift-DR          0    0    0
+19    Shift-DR          0    0    0
+20    Shift-DR          0    0    0
+21    Shift-DR          0    0    0
+22    Shift-DR          0    0    1
+23    Shift-DR          0    0    0
+24    Shift-DR          0    0    1
+25    Shift-DR          0    0    1
+26    Shift-DR          0    0    0
+27    Shift-DR          0    0    0
+28    Shift-DR          0    0    0
+29    Shift-DR          0    0    0
+30    Shift-DR          0    0    0
+31    Shift-DR          0    0    0
+32    Shift-DR          0    0    1
+33    Shift-DR          0    0    1
+34    Shift-DR          0    0    1
+35    Shift-DR          0    0    0
+36    Shift-DR          0    0    1
+37    Shift-DR          0    0    1
+38    Shift-DR          0    0    1
+39    Shift-DR          0    0    0
+40    Shift-DR          0    0    0
+41    Shift-DR          1    0    0
+42    Exit1-DR          1    0    0
+43    Update-DR         0    0    0
+====  ================  ===  ===  ===
+
+The next table loads MBIST_CTRL and starts the run. In the bit columns the
+first character is the first TCK cycle. Shift-IR shifts in 0010 and shifts out
+the captured 0101. Shift-DR shifts in 0x1FFF and shifts out the control word
+captured before the write, which is 0.
+
+=======  ==============  =============  =============  =============
+Steps    State           TMS            TDI            TDO
+=======  ==============  =============  =============  =============
+122      Run-Test/Idle   1              0              0
+123      Select-DR-Scan  1              0              0
+124      Select-IR-Scan  0              0              0
+125      Capture-IR      0              0              0
+126-129  Shift-IR        0001           0100           1010
+130      Exit1-IR        1              0              0
+131      Update-IR       0              0              0
+132      Run-Test/Idle   1              0              0
+133      Select-DR-Scan  0              0              0
+134      Capture-DR      0              0              0
+135-147  Shift-DR        0000000000001  1111111111111  0000000000000
+148      Exit1-DR        1              0              0
+149      Update-DR       0              0              0
+=======  ==============  =============  =============  =============
+
+The table below loads MBIST_STATUS and shows the seventh status scan of the
+passing run. Steps 160 to 285 are the first six scans and are left out. The
+TDO stream of the seventh gives 0x0001.
+
+=======  ==============  ================  ================  ================
+Steps    State           TMS               TDI               TDO
+=======  ==============  ================  ================  ================
+150      Run-Test/Idle   1                 0                 0
+151      Select-DR-Scan  1                 0                 0
+152      Select-IR-Scan  0                 0                 0
+153      Capture-IR      0                 0                 0
+154-157  Shift-IR        0001              1100              1010
+158      Exit1-IR        1                 0                 0
+159      Update-IR       0                 0                 0
+286      Run-Test/Idle   1                 0                 0
+287      Select-DR-Scan  0                 0                 0
+288      Capture-DR      0                 0                 0
+289-304  Shift-DR        0000000000000001  0000000000000000  1000000000000000
+305      Exit1-DR        1                 0                 0
+306      Update-DR       0                 0                 0
+=======  ==============  ================  ================  ================
+
+With bit 17 of the lane 1 coefficient RAM held at 1, the seventh scan reads
+0x0201 instead (bit 9 is the fail flag of macro 5).
+
+=======  ==============  ================  ================  ================
+Steps    State           TMS               TDI               TDO
+=======  ==============  ================  ================  ================
+286      Run-Test/Idle   1                 0                 0
+287      Select-DR-Scan  0                 0                 0
+288      Capture-DR      0                 0                 0
+289-304  Shift-DR        0000000000000001  0000000000000000  1000000001000000
+305      Exit1-DR        1                 0                 0
+306      Update-DR       0                 0                 0
+=======  ==============  ================  ================  ================
+
+8.5 Simulating the netlist
+--------------------------
+
+The kit's flip-flop and latch models change their outputs at the clock edge
+itself, and the clock tree has no delay in a netlist simulation. Whether a
+flip-flop or a macro model on the same clock then sees the old or the new
+value depends on the order in which the simulator evaluates the cells.
+Verilator 5.046 takes the new value through its sequential UDPs: two kit
+flip-flops in series on one clock pass a bit through both in one edge. On the
+r07 netlist the mask flip-flops of lane 0's engine sampled their input after
+the busy flip-flop on the same clock had changed it, so the engine ran with an
+empty mask. No lane wrote its coefficient RAM, yet the status read 0x0001, and
+the testbench failed only on the coefficient words that had not been
+overwritten.
+
+The cell wrappers that ``scripts/asap7_vt_wrappers.py`` writes for the LVT
+and SLVT cells therefore delay the outputs of flip-flops and latches by 10 ps.
+Clock gates are not delayed. With these wrappers the r07 netlist passes in the
+simulator's four-state and two-state builds and in Verilator 5.046, each with
+status 0x0001 after 3,348 cycles, and each reads 0x0201 with the planted fault
+of the lane 1 coefficient RAM. The TAP streams of 8.4 are the same in the
+four-state and two-state builds. Any other simulator needs the same wrappers,
+a clock-to-Q delay of its own or SDF timing. Verilator also needs
+``--timing``, and with these delays the r07 netlist took 11 minutes to build
+(C++ at -O0) and 16 minutes to run.

@@ -443,7 +443,12 @@ Utilization at the floorplan     54.1%
 ===============================  ===================================
 
 These figures are those of the frozen RTL's netlist (run r06), and fix the
-outline.
+outline. The die is solved from them once: its height h gives a core of
+h - 2.16 um of rows and 4h - 2.16 um of sites, whose area is the
+fixed area divided by 0.54, each rounded to the row height (0.27 um) and site width
+(0.054 um). ``flow/floorplan.tcl`` holds the die and core as these fixed
+figures and prints the utilization that the current netlist gives in them,
+and the floorplan check holds it within one point of 54%.
 
 9.2 Placement of units
 ----------------------
