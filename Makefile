@@ -199,11 +199,13 @@ $(PICTURES) &: $(PICTURE_DEF) flow/picture.tcl flow/settings.tcl
 	    DEF_FILE='$(PICTURE_DEF)' openroad -no_init -no_splash -exit -log $(LOG_DIR)/picture.log flow/picture.tcl)
 	@for file in $(PICTURES); do test -s $$file || { echo "no picture $$file"; exit 1; }; done
 
-# The README's picture, drawn from the final layout
+# The README's picture: cell area, macros, M8 and M9 straps and pins of the
+# routed layout that sign-off judges
+PYTHON_EXE ?= python3
+
 .PHONY: doc-picture
-doc-picture:
-	$(MAKE) picture PICTURE_DEF=$(BUILD)/6_final.def
-	cp $(REPORT_DIR)/6_final_overview.png doc/layout.png
+doc-picture: $(BUILD)/7_eco.odb flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py --def $(BUILD)/7_eco.def --platform $(PLATFORM_DIR) -o doc/layout.png
 
 # Static drop at the workload, fed at the bumps over the M9 straps
 $(BUILD)/bumps_VDD.vsrc $(BUILD)/bumps_VSS.vsrc $(BUILD)/power_sources.toml &: \
@@ -251,40 +253,226 @@ equiv-placed: $(BUILD)/3_place.v
 ci:
 	scripts/ci_steps.sh
 
-# A clean rebuild to GDS, the sign-off command, then the project's own checks.
-# The run writes its figures to runs/signoff.csv, to be committed with it.
-.PHONY: signoff
-signoff:
-	rm -rf $(BUILD)
+# A clean rebuild to GDS and the ECO, the sign-off command, the project's own
+# checks and the path reports. The run writes its figures to runs/signoff.csv,
+# to be committed with it. The release run holds them to that file instead,
+# under the release bars, and builds the hand-off views.
+SIGNOFF_OUT ?= build/signoff/delphinium_cdr
+
+.PHONY: signoff release layout-reports
+signoff release:
+	rm -rf $(BUILD) $(SIGNOFF_OUT)
 	$(MAKE) finish gds eco
 	$(MAKE) power-sources
 	git diff --exit-code signoff/delphinium_cdr.power.toml
-	signoff run signoff/delphinium_cdr.toml -D build=$(BUILD) -j $(THREADS) --record \
-	    --out build/signoff/delphinium_cdr; status=$$?; \
-	BUILD=$(BUILD) SIGNOFF_REPORT=build/signoff/delphinium_cdr/report.json \
-	    scripts/own_checks.sh || status=1; exit $$status
+	signoff run signoff/delphinium_cdr.toml -D build=$(BUILD) -j $(THREADS) \
+	    $(if $(filter release,$@),--release,--record) --out $(SIGNOFF_OUT); status=$$?; \
+	BUILD=$(BUILD) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json scripts/own_checks.sh || status=1; \
+	$(MAKE) layout-reports PATH_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(if $(filter release,$@),$(MAKE) views readback || status=1;) exit $$status
+
+# Scan enable arrival, stage slack and the worst paths of each mode, one
+# corner a session
+LAYOUT_REPORTS = $(foreach corner,slow fast,$(REPORT_DIR)/scan_enable_$(corner).txt) \
+                 $(REPORT_DIR)/stage_slack_func_slow.txt
+
+layout-reports: $(LAYOUT_REPORTS)
+
+$(REPORT_DIR)/stage_slack_func_slow.txt: $(BUILD)/7_eco.odb flow/stage_slack.tcl flow/settings.tcl \
+        flow/corners.tcl $(SDC_FILES)
+	rm -f $@
+	$(call timed,stage_slack,$(layout_env) IN_DB='$(BUILD)/7_eco.odb' MODE=func CORNER=slow REPORT_FILE='$@' \
+	    $(call pnr_run,flow/stage_slack.tcl,$(LOG_DIR)/stage_slack.log))
+	@test -s $@
+
+# Worst paths of each mode, one mode and corner a session: setup at slow,
+# hold at fast. PATH_SPEF_DIR names a folder of sign-off's parasitics (SS.spef,
+# FF.spef); left empty, the router extracts the wires itself.
+PATH_CORNERS   := slow fast
+path_tag_slow  := SS
+path_tag_fast  := FF
+PATH_SPEF_DIR  ?=
+PATH_REPORTS    = $(foreach mode,$(MODES),$(foreach corner,$(PATH_CORNERS),$(REPORT_DIR)/paths_$(mode)_$(corner).txt))
+LAYOUT_REPORTS += $(PATH_REPORTS)
+
+.PHONY: path-reports
+path-reports: $(PATH_REPORTS)
+
+define path_report
+$(REPORT_DIR)/paths_$(1)_$(2).txt: $(BUILD)/7_eco.odb flow/path_report.tcl flow/settings.tcl flow/corners.tcl \
+        $(SDC_FILES) $(if $(PATH_SPEF_DIR),$(PATH_SPEF_DIR)/$(path_tag_$(2)).spef)
+	rm -f $$@
+	$$(call timed,paths_$(1)_$(2),$$(layout_env) IN_DB='$(BUILD)/7_eco.odb' MODE='$(1)' CORNER='$(2)' \
+	    SPEF='$(if $(PATH_SPEF_DIR),$(PATH_SPEF_DIR)/$(path_tag_$(2)).spef)' REPORT_FILE='$$@' \
+	    $$(call pnr_run,flow/path_report.tcl,$(LOG_DIR)/paths_$(1)_$(2).log))
+	@test -s $$@
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(PATH_CORNERS),$(eval $(call path_report,$(mode),$(corner)))))
+
+# ------------------------------------------------------------------------------
+# Integration tables
+# ------------------------------------------------------------------------------
+
+# Bumps, pins and clock latency of the final layout, for doc/integration.rst.
+# RUN names the run in the captions: make integration-tables RUN=r10
+FINAL_STAGE     ?= 7_eco
+LATENCY_CORNERS ?= slow typical fast
+LATENCY_FILES    = $(foreach corner,$(LATENCY_CORNERS),$(REPORT_DIR)/clock_latency_$(corner).txt)
+
+# One timer session for each corner, since corners loaded together mix
+# their latencies.
+$(REPORT_DIR)/clock_latency_%.txt: $(BUILD)/$(FINAL_STAGE).odb flow/clock_latency.tcl flow/settings.tcl \
+        flow/corners.tcl $(SDC_FILES)
+	rm -f $@
+	$(call timed,latency_$*,$(layout_env) MODES=func CORNERS='$*' IN_DB='$(BUILD)/$(FINAL_STAGE).odb' \
+	    LATENCY_FILE='$@' $(call pnr_run,flow/clock_latency.tcl,$(LOG_DIR)/latency_$*.log))
+	@test -s $@
+
+.PHONY: integration-tables
+integration-tables: $(LATENCY_FILES) $(BUILD)/$(FINAL_STAGE).odb signoff/delphinium_cdr.power.toml \
+        scripts/integration_tables.py scripts/bump_sources.py
+	python3 scripts/integration_tables.py --def $(BUILD)/$(FINAL_STAGE).def \
+	    --power signoff/delphinium_cdr.power.toml $(addprefix --latency ,$(LATENCY_FILES)) \
+	    --run '$(RUN)' -o doc/integration_tables.rst
+
+$(REPORT_DIR)/scan_enable_%.txt: $(BUILD)/7_eco.odb flow/scan_enable_report.tcl flow/settings.tcl \
+        flow/corners.tcl $(SDC_FILES)
+	rm -f $@
+	$(call timed,scan_enable_$*,$(layout_env) IN_DB='$(BUILD)/7_eco.odb' CORNER='$*' REPORT_FILE='$@' \
+	    $(call pnr_run,flow/scan_enable_report.tcl,$(LOG_DIR)/scan_enable_$*.log))
+	@test -s $@
 
 # ------------------------------------------------------------------------------
 # Hand-off views and ECO
 # ------------------------------------------------------------------------------
 
-.PHONY: views eco
+.PHONY: views eco readback
 
-# One session for each corner, since several corners loaded at once give
-# the fast view the slow clock-to-output.
-VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
-views: $(VIEW_LIBS) $(BUILD)/6_final.gds
-	python3 scripts/scan_chains.py $(BUILD)/6_final.def -o $(HANDOFF_DIR)/scan_chains.txt
-	cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+# Every view comes from the database that sign-off judges, the ECO's by
+# default. Each view kind has a session of its own, and each corner's model
+# too, since several corners loaded at once give the fast model the slow
+# clock-to-output.
+VIEW_DB    ?= 7_eco
+VIEW_DEF    = $(BUILD)/$(VIEW_DB).def
+VIEW_LIBS   = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+VIEW_SPEFS  = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+VIEW_SDCS   = $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(mode).sdc)
+VIEW_INPUTS = $(VIEW_DEF) flow/views.tcl flow/settings.tcl flow/corners.tcl tools/tools.mk
+VIEW_SDC    = $(sort $(wildcard $(SDC_DIR)/*.sdc)) $(SIGNOFF_SDC_DIR)/sdc.tcl
 
-$(STAMP_DIR)/views_%.sha256: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl flow/corners.tcl \
-        $(SDC_FILES) tools/tools.mk FORCE
-	$(call stamp,$^,views $* $(LAYOUT_SETTINGS))
+views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) \
+       $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/scan_chains.txt
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(STAMP_DIR)/views_%.sha256
+view_env = $(layout_env) VIEW_DEF='$(VIEW_DEF)' HANDOFF_DIR='$(HANDOFF_DIR)' \
+           VIEW_WORK='$(BUILD)/views' VIEW_CORNERS='$(VIEW_CORNERS)'
+
+# Parasitics and the standalone constraints come from OpenROAD, whose
+# extraction and timer are sign-off's. The router's own extraction read 9%
+# more capacitance on this layout, and 10 ps less setup slack at SS.
+openroad_run = openroad -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
+
+# The stamps are made by pattern rules only, and would be removed as
+# intermediate files.
+.PRECIOUS: $(STAMP_DIR)/views_model_%.sha256 $(STAMP_DIR)/views_sdc_%.sha256
+
+$(BUILD)/7_eco.def: $(BUILD)/7_eco.odb
+	@test -s $@
+$(BUILD)/7_eco.gds: $(BUILD)/7_eco.odb
+	@test -s $@
+
+$(STAMP_DIR)/views_abstract.sha256: $(VIEW_INPUTS) FORCE
+	$(call stamp,$^,views abstract $(LAYOUT_SETTINGS))
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(STAMP_DIR)/views_abstract.sha256
+	rm -f $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v
+	$(call timed,views_abstract,$(view_env) VIEW=abstract \
+	    $(call pnr_run,flow/views.tcl,$(LOG_DIR)/views_abstract.log))
+	@test -s $(HANDOFF_DIR)/$(TOP).lef && test -s $(HANDOFF_DIR)/$(TOP).v
+
+$(STAMP_DIR)/views_parasitics.sha256: $(VIEW_INPUTS) FORCE
+	$(call stamp,$^,views parasitics $(VIEW_CORNERS) $(LAYOUT_SETTINGS))
+
+$(VIEW_SPEFS) &: $(STAMP_DIR)/views_parasitics.sha256
+	rm -f $(VIEW_SPEFS)
+	$(call timed,views_parasitics,$(view_env) VIEW=parasitics \
+	    $(call openroad_run,flow/views.tcl,$(LOG_DIR)/views_parasitics.log))
+	@for file in $(VIEW_SPEFS); do test -s $$file || { echo "no parasitics $$file"; exit 1; }; done
+
+$(STAMP_DIR)/views_model_%.sha256: $(VIEW_INPUTS) $(HANDOFF_DIR)/$(TOP)_%.spef $(VIEW_SDC) FORCE
+	$(call stamp,$^,views model $* $(LAYOUT_SETTINGS))
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(STAMP_DIR)/views_model_%.sha256
 	rm -f $@
-	$(call timed,views_$*,$(layout_env) IN_DB='$(BUILD)/6_final.odb' CORNER='$*' HANDOFF_DIR='$(HANDOFF_DIR)' \
+	$(call timed,views_$*,$(view_env) VIEW=model CORNER='$*' \
 	    $(call pnr_run,flow/views.tcl,$(LOG_DIR)/views_$*.log))
+	@test -s $@
+
+$(STAMP_DIR)/views_sdc_%.sha256: $(VIEW_INPUTS) $(firstword $(VIEW_SPEFS)) $(VIEW_SDC) FORCE
+	$(call stamp,$^,views constraints $* $(VIEW_CORNERS) $(LAYOUT_SETTINGS))
+
+$(HANDOFF_DIR)/%.sdc: $(STAMP_DIR)/views_sdc_%.sha256
+	rm -f $@
+	$(call timed,views_$*,$(view_env) VIEW=constraints MODE='$*' \
+	    $(call openroad_run,flow/views.tcl,$(LOG_DIR)/views_$*.log))
+	@test -s $@
+
+$(HANDOFF_DIR)/$(TOP).gds: $(BUILD)/$(VIEW_DB).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/scan_chains.txt: $(VIEW_DEF) scripts/scan_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py $(VIEW_DEF) -o $@
+
+# ------------------------------------------------------------------------------
+# Read-back of the views
+# ------------------------------------------------------------------------------
+
+# Each mode and corner is timed alone from the hand-off netlist, parasitics
+# and constraints with the kit's Liberty, and held to sign-off's figures of
+# the same layout and constraints. The trial top places the block from its
+# abstract and reads its models.
+READBACK_SIGNOFF      ?= build/signoff/$(TOP)/report.json
+READBACK_DIR          ?= $(BUILD)/readback
+READBACK_TOLERANCE_PS ?= 2.0
+
+view_tag_slow    := SS
+view_tag_fast    := FF
+view_tag_typical := TT
+
+READBACK_RUNS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(READBACK_DIR)/$(mode)_$(corner).tsv))
+TRIAL_RUNS    = $(foreach corner,$(VIEW_CORNERS),$(READBACK_DIR)/trial_top_$(corner).tsv)
+
+readback: $(READBACK_RUNS) $(TRIAL_RUNS)
+	@{ printf 'mode\tcorner\tsetup_ps\tsignoff_setup_ps\tsetup_difference_ps\thold_ps\tsignoff_hold_ps\thold_difference_ps\tunconstrained\tbounded_by_path_delay\n'; \
+	  cat $(READBACK_RUNS); } > $(READBACK_DIR)/readback.tsv
+	@column -t $(READBACK_DIR)/readback.tsv
+
+define readback_run
+$(READBACK_DIR)/$(1)_$(2).tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_$(2).spef $(HANDOFF_DIR)/$(1).sdc \
+        flow/readback.tcl $(READBACK_SIGNOFF)
+	@mkdir -p $$(@D) $(LOG_DIR)
+	rm -f $$@
+	$$(call timed,readback_$(1)_$(2),(READBACK_TOP='$(TOP)' READBACK_MODE='$(1)' READBACK_CORNER='$(2)' \
+	    READBACK_SIGNOFF_CORNER='$(view_tag_$(2))' READBACK_NETLIST='$(HANDOFF_DIR)/$(TOP).v' \
+	    READBACK_LIBS='$(call corner_libs,$(view_tag_$(2))) $(MACRO_LIBS)' \
+	    READBACK_SPEF='$(HANDOFF_DIR)/$(TOP)_$(2).spef' READBACK_SDC='$(HANDOFF_DIR)/$(1).sdc' \
+	    READBACK_SIGNOFF='$(READBACK_SIGNOFF)' READBACK_TOLERANCE_PS='$(READBACK_TOLERANCE_PS)' \
+	    READBACK_RESULT='$$@' sta -no_init -no_splash -exit -threads $(THREADS) flow/readback.tcl \
+	    > $(LOG_DIR)/readback_$(1)_$(2).log 2>&1))
+	@test -s $$@
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call readback_run,$(mode),$(corner)))))
+
+$(READBACK_DIR)/trial_top_%.tsv: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.lib \
+        flow/trial_top.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	rm -f $@
+	$(call timed,trial_top_$*,TRIAL_BLOCK='$(TOP)' TRIAL_CORNER='$*' TRIAL_LEF='$(HANDOFF_DIR)/$(TOP).lef' \
+	    TRIAL_NETLIST='$(HANDOFF_DIR)/$(TOP).v' TRIAL_MODEL='$(HANDOFF_DIR)/$(TOP)_$*.lib' \
+	    TRIAL_KIT_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef' \
+	    TRIAL_SITE=asap7sc7p5t TRIAL_DIR='$(READBACK_DIR)' TRIAL_RESULT='$@' \
+	    $(call pnr_run,flow/trial_top.tcl,$(LOG_DIR)/trial_top_$*.log))
 	@test -s $@
 
 # ECO_TCL names hand edits, ECO_SPEF sign-off's parasitics as {corner file ...}.
