@@ -276,8 +276,6 @@ signoff release:
 LAYOUT_REPORTS = $(foreach corner,slow fast,$(REPORT_DIR)/scan_enable_$(corner).txt) \
                  $(REPORT_DIR)/stage_slack_func_slow.txt
 
-layout-reports: $(LAYOUT_REPORTS)
-
 $(REPORT_DIR)/stage_slack_func_slow.txt: $(BUILD)/7_eco.odb flow/stage_slack.tcl flow/settings.tcl \
         flow/corners.tcl $(SDC_FILES)
 	rm -f $@
@@ -308,6 +306,9 @@ $(REPORT_DIR)/paths_$(1)_$(2).txt: $(BUILD)/7_eco.odb flow/path_report.tcl flow/
 	@test -s $$@
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(PATH_CORNERS),$(eval $(call path_report,$(mode),$(corner)))))
+
+# Prerequisites are expanded where the rule stands, so it follows the list.
+layout-reports: $(LAYOUT_REPORTS)
 
 # ------------------------------------------------------------------------------
 # Integration tables
@@ -367,8 +368,9 @@ view_env = $(layout_env) VIEW_DEF='$(VIEW_DEF)' HANDOFF_DIR='$(HANDOFF_DIR)' \
            VIEW_WORK='$(BUILD)/views' VIEW_CORNERS='$(VIEW_CORNERS)'
 
 # Parasitics and the standalone constraints come from OpenROAD, whose
-# extraction and timer are sign-off's. The router's own extraction read 9%
-# more capacitance on this layout, and 10 ps less setup slack at SS.
+# extraction and timer are sign-off's. On r07 the router's own extraction
+# read 9% more capacitance, and 10 ps less setup slack at SS, and port
+# budgets placed by its timer read back up to 4 ps off sign-off's slack.
 openroad_run = openroad -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 
 # The stamps are made by pattern rules only, and would be removed as

@@ -11,7 +11,7 @@ Delphinium-CDR is handed to the chip as one hard block, ``delphinium_cdr``,
 290.52 x 72.63 um in ASAP7. Its signal pins stand on the north, south and
 west edges, and its supply is a set of M9 straps that the chip's bumps feed
 from above. The ASIC carries four copies, one per input channel. The
-figures below come from run r07 unless a table names another run. The
+figures below come from run r10 unless a table names another run. The
 tables taken from the layout are written by ``make integration-tables``
 into ``doc/integration_tables.rst``.
 
@@ -78,7 +78,7 @@ north to south (MX or R180) would put VSS bumps over VDD straps.
 
 Sign-off read the power of the full-rate four-lane workload, the
 testbench's ``workload`` run, in mode func at TT with parasitics that it
-extracted. Activity from 20,009 ns of that run was annotated on all 211,648
+extracted. Activity from 20,009 ns of that run was annotated on all 212,090
 pins that power was read at.
 
 The twelve macros are the kit's abstracts, with typical-only Liberty views.
@@ -91,16 +91,16 @@ instance power.
 ========================================================  ==========  =======
 Part                                                      Power (mW)  Share
 ========================================================  ==========  =======
-Standard cells: clock tree                                3.25
-Standard cells: sequential                                7.97
-Standard cells: combinational                             0.76
-Standard cells, total                                     11.98       14.0%
+Standard cells: clock tree                                3.35
+Standard cells: sequential                                7.95
+Standard cells: combinational                             0.74
+Standard cells, total                                     12.04       14.1%
 Macros: Liberty internal power, 8 register files          45.89
 Macros: Liberty internal power, 4 coefficient RAMs        11.47
 Macros: Liberty leakage and pin switching                 1.62
 Macros: 1.2 mW each from the limits                       14.40
-Macros, total                                             73.38       86.0%
-Block                                                     85.36       100%
+Macros, total                                             73.37       85.9%
+Block                                                     85.42       100%
 ========================================================  ==========  =======
 
 Each register file reads 5.74 mW of internal power and each coefficient RAM
@@ -114,7 +114,7 @@ each rail at its 56 points with ideal supplies, and gave the drops below.
 =====  ======================  ======================  ======================================
 Rail   Drop at the workload    At 1.25 x, scaled       Worst point (um)
 =====  ======================  ======================  ======================================
-VDD    2.15% (15.0 mV)         2.68%                   ``macro_clock_buf4367`` (99.36, 64.53)
+VDD    2.16% (15.1 mV)         2.70%                   ``macro_clock_buf4331`` (99.36, 65.07)
 VSS    2.06% (14.4 mV)         2.57%                   lane 3 coefficient RAM (280.96, 54.96)
 =====  ======================  ======================  ======================================
 
@@ -155,8 +155,8 @@ their inputs.
    :start-after: .. latency begin
    :end-before: .. latency end
 
-Sign-off's mean register arrival for the same run agrees within 1 ps for
-``core_clk`` and ``ahb_hclk``, and reads ``jtag_tck`` 3.0 to 3.4 ps later.
+On run r07, sign-off's mean register arrival agreed within 1 ps for
+``core_clk`` and ``ahb_hclk``, and read ``jtag_tck`` 3.0 to 3.4 ps later.
 
 5.2 Modes
 ---------
@@ -287,7 +287,7 @@ for half a period after the launching edge. None is needed from a
 falling-edge flop to a rising-edge one, or from a rising-edge flop to a
 falling-edge flop of its own clock.
 
-In run r07 the chains hold 630 or 631 flops, 10,085 in all: 9,895 on
+In runs r07 and r10 the chains hold 630 or 631 flops, 10,085 in all: 9,895 on
 ``core_clk``, 109 on ``ahb_hclk``, 80 on the rising and 1 on the falling edge
 of ``jtag_tck``. Chains 0 and 1 start with ``ahb_hclk`` flops, chains 3 and 7
 with ``jtag_tck`` flops, and each of chains 0, 1 and 3 has one lockup latch.
@@ -333,7 +333,7 @@ chain polarity  ``+`` if ``scan_out`` gives the bit as applied, ``-`` if it give
 A bit applied at ``scan_in`` for rising edge k of the shift clock appears
 at ``scan_out`` after rising edge k + cycles - 1. The flop at position p
 holds it inverted when p is odd, so a chain of odd length returns it
-inverted at ``scan_out``. In run r07 chains 0 to 4 (631 flops) invert and
+inverted at ``scan_out``. In run r10 chains 0 to 4 (631 flops) invert and
 chains 5 to 15 (630 flops) do not. Chain 7 needs one cycle less than its
 length, because its falling-edge flop takes the bit half a period after the
 ``jtag_tck`` flop before it. The pattern generator should take polarity and
@@ -369,7 +369,7 @@ During shift:
   compared.
 
 A load takes as many shift cycles as the longest chain needs, 631 in run
-r07. The macros are not on the chains, and their enables are not blocked in
+r10. The macros are not on the chains, and their enables are not blocked in
 ``scan_mode``, so shifting can write them.
 
 7.4 Capture
@@ -457,6 +457,8 @@ The run was simulated on the final netlist of run r07 (``7_eco.v``), with
 scans read the words below, counted in ``core_clk`` cycles from the end of the
 MBIST_CTRL scan to the end of each status scan. The four-state build and the
 two-state build from a random start read the same words at the same cycles.
+The own check of run r10 read done, with no macro failed, at the same 3,348
+cycles in both builds.
 
 ====  ===============  ======  =====================
 Scan  core_clk cycle   Status  Meaning

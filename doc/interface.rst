@@ -222,14 +222,14 @@ The TAP follows IEEE 1149.1. ``jtag_tdo`` changes on the falling edge of
 The instruction register is 4 bits and captures 0b0101. After
 Test-Logic-Reset it holds IDCODE.
 
-===========  ======  =====  ===========================================================
-Instruction  Code    Bits   Data register
-===========  ======  =====  ===========================================================
-IDCODE       0001    32     0x1DC0D001
-MBIST_CTRL   0010    13     [0] start, [12:1] macro mask
-MBIST_STATUS 0011    16     [0] done, [1] busy, [2] rejected, [3] 0, [15:4] fail flags
-BYPASS       1111    1      bypass; every other code selects it too
-===========  ======  =====  ===========================================================
+============  ======  =====  ===========================================================
+Instruction   Code    Bits   Data register
+============  ======  =====  ===========================================================
+IDCODE        0001    32     0x1DC0D001
+MBIST_CTRL    0010    13     [0] start, [12:1] macro mask
+MBIST_STATUS  0011    16     [0] done, [1] busy, [2] rejected, [3] 0, [15:4] fail flags
+BYPASS        1111    1      bypass; every other code selects it too
+============  ======  =====  ===========================================================
 
 Macro ``3l + m`` of the mask and fail flags is lane ``l``'s even bank
 (``m`` = 0), odd bank (1) or coefficient RAM (2). An Update-DR of MBIST_CTRL

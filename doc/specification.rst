@@ -204,6 +204,33 @@ P6     integrator and phase update
 P7     write the context back, present the record to the merge
 =====  ===================================================================
 
+The margin of the recursion sits stage by stage as below. Each figure is the
+worst setup slack at SS in mode func over the registers that end the stage in
+all four lanes, from ``flow/stage_slack.tcl`` on the ECO database of run r10
+with the router's extraction, which reads about 8 ps below sign-off's. P0
+ends at the macros' inputs, and P1 at the window and tap registers, so the
+macro access counts in P1.
+
+=====  ============  ===========================================================
+Stage  Slack (ps)    Worst path
+=====  ============  ===========================================================
+P0     64.7          segment rotation to an odd bank's read enable
+P1     143.5         bank order to the window register, through the macro read
+P2     220.5         synchronized core reset to a partial-product register
+P3     94.2          partial product to the compressor tree's sum
+P4     70.3          tree carry through the final add, rounding and saturation
+P5     49.9          lane threshold register through the slicer to the KI term
+P6     56.7          segment rotation through the integrator to the P7 register
+P7     149.1         synchronized core reset to a context register
+=====  ============  ===========================================================
+
+The slicer, the loop filter and the context read that selects their segment
+(P5, P6 and P0) hold the least margin. The multiplier stages keep more,
+because the compressor tree was split over P2 to P4. The worst paths of the
+whole block at SS are the P5 paths from the lane threshold registers, which
+software writes only while the lane is idle; they are timed as single-cycle
+paths all the same.
+
 The pipeline advances when the merge can take a record (``advance``) and is
 held otherwise. The lane's datapath clock gate is enabled by ``advance`` or
 by the synchronized reset. The macros are on the ungated clock. A read is
@@ -381,12 +408,12 @@ cells and 12 macros at four lanes, against the requirement's estimate of
 about 50,000 instances and 12 macros. The lane count is chosen by the sum of
 the relative errors in instances and in macros.
 
-=======  ==========  =======  ===============  ============  ===========
-Lanes    Instances   Macros   Instance error   Macro error   Sum
-=======  ==========  =======  ===============  ============  ===========
-4        45,472      12       9.1%             0%            9.1%
-3        about 38,200  9      23.6%            25%           48.6%
-=======  ==========  =======  ===============  ============  ===========
+=======  ============  =======  ===============  ============  ===========
+Lanes    Instances     Macros   Instance error   Macro error   Sum
+=======  ============  =======  ===============  ============  ===========
+4        45,472        12       9.1%             0%            9.1%
+3        about 38,200  9        23.6%            25%           48.6%
+=======  ============  =======  ===============  ============  ===========
 
 The three-lane count is the four-lane count less one lane's cells.
 

@@ -439,9 +439,9 @@ def main():
             raise InputError(f"a corner is given twice: {' '.join(corners)}")
         if len({latency["mode"] for latency in latencies}) != 1:
             raise InputError("the latency files are of different modes")
-        def_stem = os.path.splitext(os.path.abspath(args.def_file))[0]
+        def_stem = os.path.splitext(os.path.realpath(args.def_file))[0]
         for latency in latencies:
-            if os.path.splitext(os.path.abspath(latency["database"]))[0] != def_stem:
+            if os.path.splitext(os.path.realpath(latency["database"]))[0] != def_stem:
                 raise InputError(f"latency of corner {latency['corner']} was measured on "
                                  f"{latency['database']}, not on the database of {args.def_file}")
         write_tables(args, die_box, bumps, alignment, supplies, runs, latencies)
