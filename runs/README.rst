@@ -21,6 +21,9 @@ r03    sign-off      45,472 cells   >= 0       0         >= 0       0          0
 r05    sign-off      44,234 cells   +60.3      0         +3.7       0          0       7,625                       r05_full_signoff.rst
 r06    sign-off      44,234 cells   >= 0       0         >= 0       0          0       not read                    r06_signoff_and_eco.rst
 r07    sign-off      44,234 cells   +72.8      0         +5.8       0          0       7,604                       r07_final.rst
+r08    global route  44,234 cells   -298.7     -298.7    +7.2       0          not run not read                    r08_r09_scan_enable.rst
+r09    sign-off      44,234 cells   +74.6      0         +3.6       0          0       7,616                       r08_r09_scan_enable.rst
+r10    sign-off      44,234 cells   +57.9      0         +5.5       0          0       7,651                       r10_clean_signoff.rst
 =====  ============  =============  =========  ========  ========  ==========  ======  ==========================  ============================
 
 Setup and hold of r01 and r02 are the router's own figures after the repair
@@ -29,3 +32,11 @@ with extracted parasitics, where all 84 slack items passed. DRC is the
 router's marker count. From r05 on, WNS and hold are sign-off's on the
 extracted layout, cell area is sign-off's (no fill, tap or decap), and r07
 is the ECO's database; r07 gave SIGNOFF PASS.
+
+There is no record of r04. It was a layout run to the final database that
+was replaced by r05, with changed flow inputs, before any sign-off read it,
+and its figures were not kept. r08 stopped after global routing, so its
+figures are the router's, with estimated parasitics. r09 passed every check
+but ``record``, whose figures had moved with the new shift constraints.
+r10 is one ``make signoff`` call from a clean clone of a5a3c69, and gave
+SIGNOFF PASS with the project's own checks passing.
