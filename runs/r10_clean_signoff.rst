@@ -126,3 +126,47 @@ release run builds them. During the hand-run path reports a first attempt
 through make restarted the flow in the r10 build folder (its thread setting
 differed), and was stopped after the floorplan; the ECO database and
 sign-off's results it used were untouched.
+
+Report excerpts
+===============
+
+Ten worst setup paths at SS in func (capture and bist list the same ten),
+then in shift, and the ten worst hold paths at FF (the same ten in every
+mode), as the path reports printed them::
+
+    slack_ps stages data_ps macro% skew% port% logic% most check startpoint -> endpoint
+    57.83 22 804.8 0.0 -4.0 0.0 100.0 logic setup u_csr.lane_regs[1].t0[1]$_SDFFE_PP0P_/QN -> u_lane[1].u_lane.u_slicer.slice_ki_term[13]$_SDFF_PP0_/D
+    59.56 22 791.9 0.0 -3.9 0.0 100.0 logic setup u_csr.lane_regs[1].t0[1]$_SDFFE_PP0P_/QN -> u_lane[1].u_lane.u_slicer.slice_kp_term[10]$_SDFF_PP0_/D
+    60.03 22 803.6 0.0 -3.8 0.0 100.0 logic setup u_csr.lane_regs[1].t0[1]$_SDFFE_PP0P_/QN -> u_lane[1].u_lane.u_slicer.slice_kp_term[3]$_SDFF_PP0_/D
+    60.08 22 790.9 0.0 -4.0 0.0 100.0 logic setup u_csr.lane_regs[1].t0[1]$_SDFFE_PP0P_/QN -> u_lane[1].u_lane.u_slicer.slice_ki_term[11]$_SDFF_PP0_/D
+    60.82 22 802.9 0.0 -3.8 0.0 100.0 logic setup u_csr.lane_regs[1].t0[1]$_SDFFE_PP0P_/QN -> u_lane[1].u_lane.u_slicer.slice_kp_term[11]$_SDFF_PP0_/D
+    60.89 22 801.7 0.0 -4.0 0.0 100.0 logic setup u_csr.lane_regs[1].t0[1]$_SDFFE_PP0P_/QN -> u_lane[1].u_lane.u_slicer.slice_kp_term[8]$_SDFF_PP0_/D
+    61.09 22 802.7 0.0 -3.8 0.0 100.0 logic setup u_csr.lane_regs[1].t0[1]$_SDFFE_PP0P_/QN -> u_lane[1].u_lane.u_slicer.slice_kp_term[9]$_SDFF_PP0_/D
+    61.57 22 801.0 0.0 -4.0 0.0 100.0 logic setup u_csr.lane_regs[1].t0[1]$_SDFFE_PP0P_/QN -> u_lane[1].u_lane.u_slicer.slice_kp_term[0]$_SDFF_PP0_/D
+    62.00 22 789.1 0.0 -4.0 0.0 100.0 logic setup u_csr.lane_regs[1].t0[1]$_SDFFE_PP0P_/QN -> u_lane[1].u_lane.u_slicer.slice_kp_term[6]$_SDFF_PP0_/D
+    62.07 22 801.5 0.0 -3.9 0.0 100.0 logic setup u_csr.lane_regs[1].t0[1]$_SDFFE_PP0P_/QN -> u_lane[1].u_lane.u_slicer.slice_ki_term[6]$_SDFF_PP0_/D
+
+    slack_ps stages data_ps macro% skew% port% logic% most check startpoint -> endpoint
+    3420.93 22 6493.8 0.0 -0.5 77.0 23.0 port setup core_rst_n -> u_lane[3].u_lane.u_context.segment[5].count[11]$_SDFFE_PP0P_/D
+    3421.10 22 6493.7 0.0 -0.5 77.0 23.0 port setup core_rst_n -> u_lane[3].u_lane.u_context.segment[5].count[4]$_SDFFE_PP0P_/D
+    3421.28 22 6493.6 0.0 -0.5 77.0 23.0 port setup core_rst_n -> u_lane[3].u_lane.u_context.segment[5].count[0]$_SDFFE_PP0P_/D
+    3421.47 22 6493.0 0.0 -0.5 77.0 23.0 port setup core_rst_n -> u_lane[3].u_lane.u_context.segment[5].count[1]$_SDFFE_PP0P_/D
+    3421.61 22 6492.7 0.0 -0.5 77.0 23.0 port setup core_rst_n -> u_lane[3].u_lane.u_context.segment[5].count[2]$_SDFFE_PP0P_/D
+    3421.73 22 6493.0 0.0 -0.5 77.0 23.0 port setup core_rst_n -> u_lane[3].u_lane.u_context.segment[5].count[6]$_SDFFE_PP0P_/D
+    3422.14 22 6492.6 0.0 -0.5 77.0 23.0 port setup core_rst_n -> u_lane[3].u_lane.u_context.segment[5].count[5]$_SDFFE_PP0P_/D
+    3422.26 22 6491.8 0.0 -0.5 77.0 23.0 port setup core_rst_n -> u_lane[3].u_lane.u_context.segment[5].count[10]$_SDFFE_PP0P_/D
+    3422.31 22 6492.6 0.0 -0.5 77.0 23.0 port setup core_rst_n -> u_lane[3].u_lane.u_context.segment[5].count[3]$_SDFFE_PP0P_/D
+    3422.56 22 6492.0 0.0 -0.5 77.0 23.0 port setup core_rst_n -> u_lane[3].u_lane.u_context.segment[5].count[8]$_SDFFE_PP0P_/D
+
+    slack_ps stages data_ps macro% skew% port% logic% most check startpoint -> endpoint
+    5.48 1 31.9 0.0 28.9 0.0 100.0 logic hold u_csr.coef_low[0][6]$_SDFFE_PP0P_/QN -> u_csr.coef_low[3][14]$_SDFFE_PP0P_/SI
+    5.54 2 26.8 0.0 24.8 0.0 100.0 logic hold ahb_hwdata[29] -> u_bridge.held_wdata[29]$_DFFE_PP_/D
+    5.62 1 24.4 0.0 3.3 0.0 100.0 logic hold u_core_reset.stage[1]$_DFF_P_/QN -> u_mbist_ctrl.u_taken_sync.stage1$_SDFF_PP0_/SI
+    5.79 1 30.2 0.0 21.8 0.0 100.0 logic hold u_lane[0].u_lane.u_buffer.window_hold[29]$_SDFFE_PP0P_/QN -> u_lane[0].u_lane.u_buffer.window_hold[20]$_SDFFE_PP0P_/SI
+    5.88 1 30.3 0.0 21.6 0.0 100.0 logic hold u_lane[0].u_lane.u_buffer.window_hold[28]$_SDFFE_PP0P_/QN -> u_lane[0].u_lane.u_buffer.window_hold[11]$_SDFFE_PP0P_/SI
+    5.89 1 33.2 0.0 31.5 0.0 100.0 logic hold u_lane[2].u_lane.u_context.segment[7].integrator[3]$_SDFFE_PP0P_/QN -> u_csr.lane_regs[3].init_phase[16]$_SDFFE_PP0P_/SI
+    5.94 1 30.8 0.0 24.7 0.0 100.0 logic hold u_lane[3].u_lane.u_buffer.window_hold[50]$_SDFFE_PP0P_/QN -> u_lane[3].u_lane.u_coef.taps_hold[19]$_SDFFE_PP0P_/SI
+    6.08 1 33.2 0.0 30.9 0.0 100.0 logic hold u_lane[2].u_lane.u_interp.sample_valid$_SDFF_PP0_/QN -> u_lane[3].u_lane.u_control.sts_symbols[12]$_SDFF_PP0_/SI
+    6.12 1 30.5 0.0 21.6 0.0 100.0 logic hold u_lane[0].u_lane.u_buffer.window_hold[30]$_SDFFE_PP0P_/QN -> u_lane[0].u_lane.u_buffer.window_hold[22]$_SDFFE_PP0P_/SI
+    6.19 1 32.8 0.0 29.6 0.0 100.0 logic hold u_lane[0].u_lane.u_context.segment[3].count[5]$_SDFFE_PP0P_/QN -> u_merge.tail[6]$_SDFFE_PP0P_/SI
+
