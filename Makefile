@@ -269,7 +269,7 @@ signoff release:
 	    $(if $(filter release,$@),--release,--record) --out $(SIGNOFF_OUT); status=$$?; \
 	BUILD=$(BUILD) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json scripts/own_checks.sh || status=1; \
 	$(MAKE) layout-reports PATH_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	$(if $(filter release,$@),$(MAKE) views readback || status=1;) exit $$status
+	$(if $(filter release,$@),$(MAKE) -j 3 views readback || status=1;) exit $$status
 
 # Scan enable arrival, stage slack and the worst paths of each mode, one
 # corner a session
