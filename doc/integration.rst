@@ -18,8 +18,8 @@ into ``doc/integration_tables.rst``.
 1. Views
 ========
 
-``make views`` writes the hand-off views of the final layout into
-``build/flow/handoff``.
+``make views`` writes the hand-off views of the ECO database ``7_eco``, which
+sign-off judges, into ``build/flow/handoff``.
 
 ====================================  ===============================================
 View                                  Content
@@ -32,8 +32,8 @@ View                                  Content
 ``delphinium_cdr_fast.lib``
 ``delphinium_cdr.v``                  final netlist
 ``delphinium_cdr_*.spef``             parasitics per corner
-``func.sdc`` ... ``bist.sdc``         the four mode constraints with the common files
-                                      that they source
+``func.sdc`` ... ``bist.sdc``         the four mode constraints, written by the timer
+                                      with the port budgets resolved; each reads alone
 ``scan_chains.txt``                   chain order, domains, polarity and lockups
 ====================================  ===============================================
 
@@ -244,7 +244,7 @@ Signal routing              M2 to M7 inside the block (clock nets M4 to M7); M1 
                             only the cells' pins
 Supply                      M8 and M9 only; the M9 straps are the supply pins
 Abstract                    obstructs M1 to M9 over the whole outline, as
-                            ``make views`` wrote it for run r06, so the chip routes
+                            ``make views`` wrote it from run r10, so the chip routes
                             nothing across the block
 Signal pin access           from outside the outline, on M5 at the north and south
                             edges and on M4 at the west edge
