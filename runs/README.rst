@@ -12,20 +12,21 @@ figures as the run's own reports or sign-off gave them. Setup and hold are
 the worst slack over every mode at SS (setup) and at SS and FF (hold). A
 record of each run that decided something stands beside this file.
 
-=====  ============  =============  =========  ========  ========  ==========  ======  ==========================  ============================
-Run    Stage         Netlist        WNS (ps)   TNS (ps)  Hold (ps)  Overflow   DRC     Cell area (um2)             Record
-=====  ============  =============  =========  ========  ========  ==========  ======  ==========================  ============================
-r01    detail route  45,472 cells   +87        0         +5         0          823     not read                    r01_first_route.rst
-r02    detail route  45,472 cells   +87        0         +5         0          1       not read                    r02_macro_backs.rst
-r03    sign-off      45,472 cells   >= 0       0         >= 0       0          0       not read                    r03_first_signoff.rst
-r05    sign-off      44,234 cells   +60.3      0         +3.7       0          0       7,625                       r05_full_signoff.rst
-r06    sign-off      44,234 cells   >= 0       0         >= 0       0          0       not read                    r06_signoff_and_eco.rst
-r07    sign-off      44,234 cells   +72.8      0         +5.8       0          0       7,604                       r07_final.rst
-r08    global route  44,234 cells   -298.7     -298.7    +7.2       0          not run not read                    r08_r09_scan_enable.rst
-r09    sign-off      44,234 cells   +74.6      0         +3.6       0          0       7,616                       r08_r09_scan_enable.rst
-r10    sign-off      44,234 cells   +57.9      0         +5.5       0          0       7,651                       r10_clean_signoff.rst
-r11    release       44,234 cells   +57.9      0         +5.5       0          0       7,651                       r11_release_1_0.rst
-=====  ============  =============  =========  ========  ========  ==========  ======  ==========================  ============================
+===  ============  ============  ========  ========  =========  ========  =======  ===============  =======================
+Run  Stage         Netlist       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cell area (um2)  Record
+===  ============  ============  ========  ========  =========  ========  =======  ===============  =======================
+r01  detail route  45,472 cells  +87       0         +5         0         823      not read         r01_first_route.rst
+r02  detail route  45,472 cells  +87       0         +5         0         1        not read         r02_macro_backs.rst
+r03  sign-off      45,472 cells  >= 0      0         >= 0       0         0        not read         r03_first_signoff.rst
+r04  final db      not kept      not kept  not kept  not kept   not kept  not kept not kept         none, see below
+r05  sign-off      44,234 cells  +60.3     0         +3.7       0         0        7,625            r05_full_signoff.rst
+r06  sign-off      44,234 cells  >= 0      0         >= 0       0         0        not read         r06_signoff_and_eco.rst
+r07  sign-off      44,234 cells  +72.8     0         +5.8       0         0        7,604            r07_final.rst
+r08  global route  44,234 cells  -298.7    -298.7    +7.2       0         not run  not read         r08_r09_scan_enable.rst
+r09  sign-off      44,234 cells  +74.6     0         +3.6       0         0        7,616            r08_r09_scan_enable.rst
+r10  sign-off      44,234 cells  +57.9     0         +5.5       0         0        7,651            r10_clean_signoff.rst
+r11  release       44,234 cells  +57.9     0         +5.5       0         0        7,651            r11_release_1_0.rst
+===  ============  ============  ========  ========  =========  ========  =======  ===============  =======================
 
 Setup and hold of r01 and r02 are the router's own figures after the repair
 on global routes, with estimated parasitics. Those of r03 are sign-off's,
