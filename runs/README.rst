@@ -18,7 +18,7 @@ Run  Stage         Netlist       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   
 r01  detail route  45,472 cells  +87       0         +5         0         823      not read         r01_first_route.rst
 r02  detail route  45,472 cells  +87       0         +5         0         1        not read         r02_macro_backs.rst
 r03  sign-off      45,472 cells  >= 0      0         >= 0       0         0        not read         r03_first_signoff.rst
-r04  final db      not kept      not kept  not kept  not kept   not kept  not kept not kept         none, see below
+r04  final db      not kept      -         -         -          -         -        -                none, see below
 r05  sign-off      44,234 cells  +60.3     0         +3.7       0         0        7,625            r05_full_signoff.rst
 r06  sign-off      44,234 cells  >= 0      0         >= 0       0         0        not read         r06_signoff_and_eco.rst
 r07  sign-off      44,234 cells  +72.8     0         +5.8       0         0        7,604            r07_final.rst
