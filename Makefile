@@ -6,7 +6,19 @@
 TOP     ?= delphinium_cdr
 THREADS ?= 8
 
-BUILD      ?= build/flow
+# Speed grade: 1067 is the released 1.0667 GHz design, 1200 the 1.2 GHz grade.
+# Each grade has its own level, build folder and core period.
+GRADES       := 1067 1200
+GRADE        ?= 1067
+grade_suffix  = $(if $(filter-out 1067,$(GRADE)),_$(GRADE))
+LEVEL        := $(TOP)$(grade_suffix)
+export SPEED_GRADE := $(GRADE)
+
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not one of $(GRADES))
+endif
+
+BUILD      ?= build/flow$(grade_suffix)
 REPORT_DIR := $(BUILD)/reports
 LOG_DIR    := $(BUILD)/logs
 STAMP_DIR  := $(BUILD)/stamps
@@ -41,7 +53,8 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 
 # rtl/models holds simulation models of the macros and is not synthesized.
 RTL_FILES := $(sort $(wildcard rtl/*.v))
-SDC_FILES := $(sort $(wildcard constraints/*.sdc)) $(SIGNOFF_SDC_DIR)/sdc.tcl
+SDC_FILES := $(sort $(filter-out constraints/grade_%.sdc,$(wildcard constraints/*.sdc)) \
+               constraints/grade_$(GRADE).sdc) $(SIGNOFF_SDC_DIR)/sdc.tcl
 MODES     := func shift capture bist
 SYNTH_SDC := constraints/func.sdc
 
@@ -205,7 +218,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: doc-picture
 doc-picture: $(BUILD)/7_eco.odb flow/layout_picture.py
-	$(PYTHON_EXE) flow/layout_picture.py --def $(BUILD)/7_eco.def --platform $(PLATFORM_DIR) -o doc/layout.png
+	$(PYTHON_EXE) flow/layout_picture.py --def $(BUILD)/7_eco.def --platform $(PLATFORM_DIR) -o doc/layout$(grade_suffix).png
 
 # Static drop at the workload, fed at the bumps over the M9 straps
 $(BUILD)/bumps_VDD.vsrc $(BUILD)/bumps_VSS.vsrc $(BUILD)/power_sources.toml &: \
@@ -254,22 +267,26 @@ ci:
 	scripts/ci_steps.sh
 
 # A clean rebuild to GDS and the ECO, the sign-off command, the project's own
-# checks and the path reports. The run writes its figures to runs/signoff.csv,
-# to be committed with it. The release run holds them to that file instead,
-# under the release bars, and builds the hand-off views.
-SIGNOFF_OUT ?= build/signoff/delphinium_cdr
+# checks and the path reports, for every grade. The run writes its figures to
+# runs/signoff.csv, to be committed with it. The release run holds them to
+# that file instead, under the release bars, and builds the hand-off views.
+# level-signoff and level-release do the same for the grade that GRADE names.
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 
-.PHONY: signoff release layout-reports
+.PHONY: signoff release level-signoff level-release layout-reports
 signoff release:
+	status=0; for grade in $(GRADES); do $(MAKE) level-$@ GRADE=$$grade || status=1; done; exit $$status
+
+level-signoff level-release:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
 	$(MAKE) finish gds eco
 	$(MAKE) power-sources
 	git diff --exit-code signoff/delphinium_cdr.power.toml
-	signoff run signoff/delphinium_cdr.toml -D build=$(BUILD) -j $(THREADS) \
-	    $(if $(filter release,$@),--release,--record) --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) -j $(THREADS) \
+	    $(if $(filter level-release,$@),--release,--record) --out $(SIGNOFF_OUT); status=$$?; \
 	BUILD=$(BUILD) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json scripts/own_checks.sh || status=1; \
 	$(MAKE) layout-reports PATH_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	$(if $(filter release,$@),$(MAKE) -j 3 views readback || status=1;) exit $$status
+	$(if $(filter level-release,$@),$(MAKE) -j 3 views readback || status=1;) exit $$status
 
 # Scan enable arrival, stage slack and the worst paths of each mode, one
 # corner a session
@@ -334,7 +351,7 @@ integration-tables: $(LATENCY_FILES) $(BUILD)/$(FINAL_STAGE).odb signoff/delphin
         scripts/integration_tables.py scripts/bump_sources.py
 	python3 scripts/integration_tables.py --def $(BUILD)/$(FINAL_STAGE).def \
 	    --power signoff/delphinium_cdr.power.toml $(addprefix --latency ,$(LATENCY_FILES)) \
-	    --run '$(RUN)' -o doc/integration_tables.rst
+	    --run '$(RUN)' -o doc/integration_tables$(grade_suffix).rst
 
 $(REPORT_DIR)/scan_enable_%.txt: $(BUILD)/7_eco.odb flow/scan_enable_report.tcl flow/settings.tcl \
         flow/corners.tcl $(SDC_FILES)
@@ -359,7 +376,7 @@ VIEW_LIBS   = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).l
 VIEW_SPEFS  = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 VIEW_SDCS   = $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(mode).sdc)
 VIEW_INPUTS = $(VIEW_DEF) flow/views.tcl flow/settings.tcl flow/corners.tcl tools/tools.mk
-VIEW_SDC    = $(sort $(wildcard $(SDC_DIR)/*.sdc)) $(SIGNOFF_SDC_DIR)/sdc.tcl
+VIEW_SDC    = $(SDC_FILES)
 
 views: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) \
        $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/scan_chains.txt
@@ -434,7 +451,7 @@ $(HANDOFF_DIR)/scan_chains.txt: $(VIEW_DEF) scripts/scan_chains.py
 # and constraints with the kit's Liberty, and held to sign-off's figures of
 # the same layout and constraints. The trial top places the block from its
 # abstract and reads its models.
-READBACK_SIGNOFF      ?= build/signoff/$(TOP)/report.json
+READBACK_SIGNOFF      ?= build/signoff/$(LEVEL)/report.json
 READBACK_DIR          ?= $(BUILD)/readback
 READBACK_TOLERANCE_PS ?= 2.0
 
@@ -483,7 +500,11 @@ ECO_SPEF ?=
 
 eco: $(BUILD)/7_eco.odb
 
-$(STAMP_DIR)/eco.sha256: $(BUILD)/6_final.odb flow/eco.tcl flow/settings.tcl flow/corners.tcl \
+# The router's check of the final stage names the nets that the ECO routes again.
+$(REPORT_DIR)/6_final_drc.rpt: $(BUILD)/6_final.odb
+	@test -f $@
+
+$(STAMP_DIR)/eco.sha256: $(BUILD)/6_final.odb $(REPORT_DIR)/6_final_drc.rpt flow/eco.tcl flow/settings.tcl flow/corners.tcl \
         $(ECO_TCL) $(SDC_FILES) tools/tools.mk FORCE
 	$(call stamp,$^,eco $(ECO_SPEF) $(LAYOUT_SETTINGS))
 
@@ -535,6 +556,15 @@ sim: $(SIM_FILELIST)
 
 bench: $(BENCH_FILELIST)
 	$(BENCH_RUN) +test=$(TEST)
+
+# ------------------------------------------------------------------------------
+# Grade descriptions
+# ------------------------------------------------------------------------------
+
+# The grade's design description differs from design.json only in the core
+# period, which is that of constraints/grade_1200.sdc.
+design_1200.json: design.json scripts/grade_design.py
+	python3 scripts/grade_design.py --design design.json --clock core_clk --period-ns 0.8333 -o $@
 
 # ------------------------------------------------------------------------------
 # Housekeeping

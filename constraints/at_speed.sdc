@@ -7,7 +7,10 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-set core_period 937.5
+# The core period is the speed grade's: SPEED_GRADE names its file, and the
+# released grade is the default.
+set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1067}]
+source [file join $sdc_dir grade_$speed_grade.sdc]
 set ahb_period  2500
 set tck_period  20000
 
