@@ -66,6 +66,51 @@ set pins_before  [net_pins $block]
 
 global_route -start_incremental
 
+# ------------------------------------------------------------------------------
+# Router violations
+# ------------------------------------------------------------------------------
+
+# A violation that the router left between a wire and a cell's pins comes
+# back when the net alone is routed again. Each cell that the router's check
+# names moves by ECO_MOVE_SITES sites and is legalized with that padding and
+# with its row neighbours within ECO_FREE_UM free, and its nets and the named
+# nets are routed again.
+set drc_report [env_or ECO_DRC_REPORT $reports_dir/6_final_drc.rpt]
+if {![file exists $drc_report]} { error "no router check report $drc_report" }
+set move_sites [env_or ECO_MOVE_SITES 2]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set violation_nets  {}
+set violation_insts {}
+set violations 0
+set stream [open $drc_report]
+foreach line [split [read $stream] \n] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    incr violations
+    foreach source [split $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+            if {$net eq "NULL"} { error "router check names an unknown net $name" }
+            dict set violation_nets [$net getName] 1
+        } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+            if {$inst eq "NULL"} { error "router check names an unknown cell $name" }
+            dict set violation_insts [$inst getName] $inst
+        }
+    }
+}
+close $stream
+set free_span [expr {round([env_or ECO_FREE_UM 3.0] * [$block getDbUnitsPerMicron])}]
+set free_windows {}
+dict for {name inst} $violation_insts {
+    lassign [$inst getLocation] x y
+    lappend free_windows [list [expr {$x - $free_span}] [expr {$x + $free_span}] $y]
+    $inst setLocation [expr {$x - $move_sites * $site_width}] $y
+    set_placement_padding -instances $inst -left $move_sites -right $move_sites
+}
+puts "eco: $violations router violations in [file tail $drc_report], [dict size $violation_insts] cells moved"
+
 # ECO_TCL holds hand edits; otherwise the round repairs timing.
 if {[env_or ECO_TCL ""] ne ""} {
     source $::env(ECO_TCL)
@@ -75,7 +120,8 @@ if {[env_or ECO_TCL ""] ne ""} {
 }
 
 # Cells that kept their master and place are locked, so that only new and
-# resized cells move in legalisation.
+# resized cells move in legalisation, with the row neighbours of each moved
+# violation cell.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -83,11 +129,21 @@ foreach inst [$block getInsts] {
     lassign [dict get $cells_before $name] master location status
     if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
     if {$status ni {PLACED}} continue
+    lassign $location x y
+    set free 0
+    foreach window $free_windows {
+        lassign $window left right row
+        if {$y == $row && $x >= $left && $x <= $right} { set free 1 }
+    }
+    if {$free} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+dict for {name inst} $violation_insts {
+    set_placement_padding -instances $inst -left 0 -right 0
+}
 
 # ------------------------------------------------------------------------------
 # Touched nets
@@ -109,6 +165,9 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
     }
 }
+foreach name [dict keys $violation_nets] { dict set touched $name 1 }
+
+
 set destroyed 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
