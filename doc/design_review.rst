@@ -57,6 +57,33 @@ No.  Failing case                                         Severity  Fix         
      while BIST owns the macros                                     active shown in STATUS
 ===  ===================================================  ========  ==================================================  ==========================================
 
+The plan of the 1.2 GHz grade (specification, section 11) was reviewed
+in the same way, from the requirements, the specification and the grade's
+limits alone. Its findings are G1 to G7.
+
+===  ===================================================  ========  ==================================================  ==========================================
+No.  Failing case                                         Severity  Fix                                                 Cover
+===  ===================================================  ========  ==================================================  ==========================================
+G1   The budget names the eight stage paths only; port    high      Section 11.2 gives the inside share of each port    grade sign-off ``slack``, every endpoint
+     paths lose 104 ps too (430.3 ps left inside for a              budget; every endpoint of the four modes is         in four modes at SS and FF
+     sample input), and scan ports outside shift keep               repaired and timed; the stage table only
+     half the shorter period                                        summarizes
+G2   P5's worst path starts at the threshold registers    medium    None in the RTL; the stage table of each run        stage table of the grade's runs
+     in the west column, partly wire that SLVT does not             names the worst start point, and the threshold
+     speed up                                                       paths stay single-cycle
+G3   P0 and P1 rest on typical-only macro timing; at      medium    P0 and P1 marked as estimates; at least 40 ps       grade sign-off ``slack`` with the 10%
+     0.833 ns their margin covers less corner spread                kept on both                                        macro derate; stage table
+G4   The drop estimate leaves out SLVT leakage: 97.1 mW   medium    The drop is read at the grade's own workload        grade sign-off ``ir`` and the own
+     gives 2.46% against 2.4%, and a 2% grid change                 in sign-off before any grid change, which is        ``ir`` check at 1.25x
+     is not enough                                                  made only where that reading misses
+G5   Nothing caps the SLVT share                          low       The own check holds it to 25% after routing,        own ``slvt`` check on the grade
+                                                                    and each record gives the share
+G6   The offset between the router's and sign-off's       low       Its direction is stated: the router reads more      grade sign-off ``slack`` against the
+     extraction is not stated                                       capacitance, so the flow's figures are low          flow's figures in the run record
+G7   The table of differences lists only the period       low       Section 11.6 lists every difference with its        specification section 11.6
+                                                                    reason and run
+===  ===================================================  ========  ==================================================  ==========================================
+
 2. Status of the covers
 =======================
 

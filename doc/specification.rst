@@ -579,3 +579,118 @@ Run                Content
 ``symbols_per_lane_cycle`` counts every valid record, training and settled
 alike, from the cycle in which every lane has emitted its first record to the
 cycle in which the first segment ends its span.
+
+11. The 1.2 GHz grade
+=====================
+
+11.1 Scope
+----------
+
+The grade ``delphinium_cdr_1200`` runs ``core_clk`` at 1.2 GHz (0.8333 ns),
+one eighth of the acquisition memory's 9,600 MT/s bin. It is a second
+implementation of the frozen RTL in the same die, core, macro placement, pin
+order and bump map, so the chip floorplan is unchanged. ``ahb_hclk``,
+``jtag_tck``, the 10 ns shift clock, the uncertainties and the port budgets
+are those of the released grade. Its limits are the specification's
+``delphinium_cdr_1200`` limits, with a macro estimate of 1.35 mW, the
+released 1.2 mW scaled with the clock.
+
+The core period stands once for each grade, in ``constraints/grade_1067.sdc``
+and ``constraints/grade_1200.sdc``. The mode SDCs read the file that
+``SPEED_GRADE`` names and are otherwise shared. ``make GRADE=1200`` builds
+the grade in ``build/flow_1200``, and its sign-off configuration and design
+description are ``signoff/delphinium_cdr_1200.toml`` and
+``design_1200.json`` (written by ``scripts/grade_design.py``).
+
+11.2 Stage budgets
+------------------
+
+The recursion keeps its eight stages, so each stage must absorb 104.2 ps
+(0.9375 - 0.8333 ns) of the released margin. The table gives, for each
+stage, the released slack at SS in mode func (section 3, run r10 with the
+router's extraction), the shortfall if only the period changed, and the
+means planned to cover it. A negative shortfall is margin left.
+
+=====  ==============  ==============  ===============================================
+Stage  Released (ps)   Shortfall (ps)  Plan
+=====  ==============  ==============  ===============================================
+P0     64.7            39.5            SLVT on the context read and rotation decode
+P1     143.5           -39.3           none; the macro read keeps 39 ps
+P2     220.5           -116.3          none
+P3     94.2            10.0            sizing in repair
+P4     70.3            33.9            SLVT on the carry-propagate adder
+P5     49.9            54.3            SLVT on the slicer and threshold compare
+P6     56.7            47.5            SLVT on the integrator and phase adder
+P7     149.1           -44.9           none
+=====  ==============  ==============  ===============================================
+
+Every other endpoint loses the same 104.2 ps. The inside share of a port
+budget shrinks most: 430.3 ps for a sample input (0.8333 - 0.375 - 0.028 ns)
+against 534.5 ps released, 385.3 ps for a symbol output, and a scan port
+outside shift keeps half the period, 416.7 ps. The strip's long wires
+(ingress to lane 3, the merge to ``sym_*``, the BIST, coefficient and
+``scan_en`` trees) and the clock-gate enables are repaired and timed like
+any other path in the four modes at SS and FF. The stage table is the
+summary that decides, and sign-off's timing of every endpoint is the judge.
+
+The shortfall is largest in P5 and P6, about 6% of the stage delay. The
+SLVT cells of the kit are about 20% faster than LVT at SS, so moving the
+critical cones of P0 and P4 to P6 to SLVT covers every shortfall with about
+10 ps to spare, without any change of pipeline, floorplan or clock tree.
+Synthesis maps against the grade's period, so it already picks SLVT where a
+cone needs it, and timing repair after the clock tree swaps Vt and sizes on
+the routed estimate. The clock tree, its LVT buffers, the macro clock taps
+and the flops stay as in the released grade, which keeps the latency and
+hold picture that the chip has been given.
+
+P0 and P1 end and start at the macros, whose timing is typical only with a
+10% derate, so their figures are estimates. The grade keeps at least 40 ps
+on both. The stage figures come from the router's extraction, which reads
+more capacitance than sign-off's and put setup about 8 ps low in run r10,
+so the offset is on the safe side.
+
+11.3 Vt plan
+------------
+
+Flops, clock buffers and port buffers stay LVT. Logic is mapped with LVT
+and SLVT together, and no flavor is forced. The SLVT share may rise from
+the released 2.5% to about 10% of cells, far below the 25% cap. SLVT
+leakage is about ten times LVT's, which adds about 1 mW at TT.
+Nothing in the flow caps the share, so the own check holds it to the 25%
+of the limits after routing, and each run record gives the share.
+
+11.4 Hold
+---------
+
+Faster SLVT data paths shorten the earliest arrivals at FF. The hold margin
+and repair are those of the released grade, and the share of hold buffers,
+counted with shift, is recorded for every mode. The released share was
+2.18% against the 8% cap.
+
+11.5 Power and drop
+-------------------
+
+Internal and switching power scale with the clock, and so does the macro
+estimate. The released workload read 85.4 mW and 2.16% of static drop (run
+r10), so the grade is estimated at about 96 mW and 2.43% at the workload,
+against the bar of 2.4%. The grid of section 9.4 is therefore short by about
+2% of its resistance, and is strengthened inside the same bump map and M9
+straps, so that the supply bumps and their feed points stay as released.
+In sign-off's drop maps of run r11 the worst points lie in the rows
+north of the macro band in lane 1 (VDD) and on the macros of lane 3 (VSS),
+so the macros' feed through their M5 straps and the M6 and M7 layers above
+them dominates. The grid is first judged at the grade's own workload in its
+first sign-off, and strengthened only there, in the M7 pitch or the macros'
+strap pitch, with the drop recorded before and after.
+
+11.6 Differences from the released grade
+----------------------------------------
+
+Each difference of constraints, synthesis, floorplan, grid or flow settings
+is listed below with its reason and the run that justified it.
+
+=========================  ===================  ===============================================
+Item                       1.2 GHz grade        Reason
+=========================  ===================  ===============================================
+Core period                833.3 ps             the grade
+=========================  ===================  ===============================================
