@@ -107,3 +107,15 @@ SIM_NETLIST_TWOSTATE      ?= $(SIM_TOOL) verilate --binary --timing -j 4 \
 SIM_NETLIST_TWOSTATE_ARGS ?= +verilator+rand+reset+2 +verilator+seed+1
 SIM_NETLIST_BUILDS        ?= fourstate twostate
 export SIM_NETLIST_TWOSTATE SIM_NETLIST_TWOSTATE_ARGS SIM_NETLIST_BUILDS
+
+# ------------------------------------------------------------------------------
+# Scan capture simulation
+# ------------------------------------------------------------------------------
+
+# The register file model reports a read and a write of one word at one edge
+# as an error. Shifting random states can do that, so these runs go on past
+# it; scripts/capture_sim allows that message alone and masks what it fed.
+CAPTURE_NETLIST       ?= $(SIM_NETLIST) --error-exit 0
+CAPTURE_REFERENCE     ?= $(SIM_FOURSTATE) --error-exit 0
+CAPTURE_TWOSTATE_ARGS ?= $(SIM_NETLIST_TWOSTATE_ARGS) +verilator+error+limit+1000000
+export CAPTURE_NETLIST CAPTURE_REFERENCE CAPTURE_TWOSTATE_ARGS
