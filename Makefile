@@ -336,6 +336,31 @@ integration-tables: $(LATENCY_FILES) $(BUILD)/$(FINAL_STAGE).odb signoff/delphin
 	    --power signoff/delphinium_cdr.power.toml $(addprefix --latency ,$(LATENCY_FILES)) \
 	    --run '$(RUN)' -o doc/integration_tables.rst
 
+# Capture of the final netlist against the RTL's next state. The own check
+# runs the fixed seed; capture-sim runs each of CAPTURE_SEEDS.
+CAPTURE_SEED  ?= 1
+CAPTURE_SEEDS ?= 1 2 3
+CAPTURE_DIR   ?= $(BUILD)/checks/capture
+export CAPTURE_SEED
+
+.PHONY: capture-sim
+capture-sim: $(BUILD)/$(FINAL_STAGE).v $(BUILD)/reports/scan_chains.txt
+	status=0; for seed in $(CAPTURE_SEEDS); do \
+	    scripts/capture_sim --netlist $(BUILD)/$(FINAL_STAGE).v --chains $(BUILD)/reports/scan_chains.txt \
+	        --seed $$seed --work $(CAPTURE_DIR)/seed$$seed || status=1; \
+	done; exit $$status
+
+# BIST status with planted faults and the TAP streams of the final netlist,
+# for sections 8.3 and 8.4 of doc/integration.rst: make test-notes RUN=r12.
+# The simulations write into NOTES_DIR.
+NOTES_DIR ?= $(BUILD)/checks/notes
+
+.PHONY: test-notes
+test-notes: $(BUILD)/$(FINAL_STAGE).v scripts/test_notes.py scripts/bist_netlist_sim.sh \
+        scripts/asap7_vt_wrappers.py tests/bist_netlist_tb.v $(wildcard rtl/models/*.v)
+	python3 scripts/test_notes.py --netlist $(BUILD)/$(FINAL_STAGE).v --work $(NOTES_DIR) \
+	    --run '$(RUN)' -o doc/integration_test_tables.rst
+
 $(REPORT_DIR)/scan_enable_%.txt: $(BUILD)/7_eco.odb flow/scan_enable_report.tcl flow/settings.tcl \
         flow/corners.tcl $(SDC_FILES)
 	rm -f $@

@@ -61,7 +61,9 @@ set_output_delay {*}$core_clock -min 0             $core_outputs
 # The TAP's TDO flop takes data on the falling edge of jtag_tck, inside the
 # half period that the budget leaves scan_en. The tester changes scan_en only
 # in a cycle in which it pulses no clock, so the first fall to see the change
-# is that of the next cycle.
+# is that of the next cycle. The capture simulation of the final netlist
+# (tests/capture_tb.v) fails any run in which scan_en changes in a tester
+# cycle that holds an edge of core_clk, ahb_hclk or jtag_tck.
 set_multicycle_path -setup 2 -from [get_ports scan_en] -fall_to [get_clocks jtag_tck]
 # Hold is checked against the fall before the change, as for one cycle.
 set_multicycle_path -hold  1 -from [get_ports scan_en] -fall_to [get_clocks jtag_tck]
