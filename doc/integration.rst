@@ -13,7 +13,10 @@ west edges, and its supply is a set of M9 straps that the chip's bumps feed
 from above. The ASIC carries four copies, one per input channel. The
 figures below come from run r10 unless a table names another run. The
 tables taken from the layout are written by ``make integration-tables``
-into ``doc/integration_tables.rst``.
+into ``doc/integration_tables.rst``. The BIST status and TAP stream
+tables of sections 8.3 and 8.4 are written by ``make test-notes`` into
+``doc/integration_test_tables.rst``, from the netlist of the run that their
+captions name.
 
 1. Views
 ========
@@ -498,136 +501,59 @@ Plusarg                    Meaning
 The netlist check passes them on through ``SIM_NETLIST_ARGS``, for example
 ``SIM_NETLIST_ARGS="+stuck_macro=u_lane[1].u_lane.u_coef.u_ram.u_macro
 +stuck_bit=17 +stuck_value=1" scripts/bist_netlist_sim.sh netlist NETLIST``.
-The final status words read from the r07 netlist are listed below. Each
-planted run took the same 3,348 cycles and failed the check.
 
-==========================================  ======  ======  ===================
-Planted fault                               Macro   Status  Builds
-==========================================  ======  ======  ===================
-none                                        none    0x0001  four- and two-state
-lane 1 coefficient RAM, bit 17 stuck at 1   5       0x0201  four- and two-state
-lane 2 odd bank, bit 63 stuck at 0          7       0x0801  four-state
-==========================================  ======  ======  ===================
+``make test-notes RUN=NAME`` runs the BIST of the final netlist through the
+TAP in the four-state and the two-state build, once without a fault and once
+with each planted fault, and writes the tables of this section and of section
+8.4. The even and odd sample banks are register files
+(``fakeregfile_128x64``) and the coefficient RAMs are single-port RAMs
+(``fakeram7_128x64``), so faults are planted in both kinds. The table below
+gives the last status word read in each build, the cycles counted as in
+section 8.2, and whether the run passed the check.
+
+.. include:: integration_test_tables.rst
+   :start-after: .. faults begin
+   :end-before: .. faults end
 
 8.4 TAP streams
 ---------------
 
 The tables below were printed by the netlist testbench with ``+tap_trace``
-during the r07 run. A step is one TCK cycle. The state is that of the TAP
-controller during the cycle, TMS and TDI are driven after the falling edge,
-and TDO is read at the rising edge. Registers shift least significant bit
-first. Between the groups of steps the TAP waits in Run-Test/Idle with TMS
-low while TCK runs on.
+during the runs of section 8.3, and are taken from the four-state build. The
+two-state build printed the same streams, unless a second table is given for
+it. A step is one TCK cycle. The state is that of the TAP controller during
+the cycle, TMS and TDI are driven after the falling edge, and TDO is read at
+the rising edge. Registers shift least significant bit first. Between the
+groups of steps the TAP waits in Run-Test/Idle with TMS low while TCK runs on.
 
-The first table reads IDCODE straight after Test-Logic-Reset. The TDO bits of
-steps 10 to 41, taken from the last to the first, give 0x1DC0D001.
+The first table reads IDCODE straight after Test-Logic-Reset.
 
-====  ================  ===  ===  ===
-Step  State             TMS  TDI  TDO
-====  ================  ===  ===  ===
-1     Test-Logic-Reset  1    0    0
-2     Test-Logic-Reset  1    0    0
-3     Test-Logic-Reset  1    0    0
-4     Test-Logic-Reset  1    0    0
-5     Test-Logic-Reset  1    0    0
-6     Test-Logic-Reset  0    0    0
-7     Run-Test/Idle     1    0    0
-8     Select-DR-Scan    0    0    0
-9     Capture-DR        0    0    0
-10    Shift-DR          0    0    1
-11    Shift-DR          0    0    0
-12    Shift-DR          0    0    0
-13    Shift-DR          0    0    0
-14    Shift-DR          0    0    0
-15    Shift-DR          0    0    0
-16    Shift-DR          0    0    0
-17    Shift-DR          0    0    0
-18    Shift-DR          0    0    0
-19    Shift-DR          0    0    0
-20    Shift-DR          0    0    0
-21    Shift-DR          0    0    0
-22    Shift-DR          0    0    1
-23    Shift-DR          0    0    0
-24    Shift-DR          0    0    1
-25    Shift-DR          0    0    1
-26    Shift-DR          0    0    0
-27    Shift-DR          0    0    0
-28    Shift-DR          0    0    0
-29    Shift-DR          0    0    0
-30    Shift-DR          0    0    0
-31    Shift-DR          0    0    0
-32    Shift-DR          0    0    1
-33    Shift-DR          0    0    1
-34    Shift-DR          0    0    1
-35    Shift-DR          0    0    0
-36    Shift-DR          0    0    1
-37    Shift-DR          0    0    1
-38    Shift-DR          0    0    1
-39    Shift-DR          0    0    0
-40    Shift-DR          0    0    0
-41    Shift-DR          1    0    0
-42    Exit1-DR          1    0    0
-43    Update-DR         0    0    0
-====  ================  ===  ===  ===
+.. include:: integration_test_tables.rst
+   :start-after: .. idcode begin
+   :end-before: .. idcode end
 
 The next table loads MBIST_CTRL and starts the run. In the bit columns the
 first character is the first TCK cycle. Shift-IR shifts in 0010 and shifts out
 the captured 0101. Shift-DR shifts in 0x1FFF and shifts out the control word
 captured before the write, which is 0.
 
-=======  ==============  =============  =============  =============
-Steps    State           TMS            TDI            TDO
-=======  ==============  =============  =============  =============
-122      Run-Test/Idle   1              0              0
-123      Select-DR-Scan  1              0              0
-124      Select-IR-Scan  0              0              0
-125      Capture-IR      0              0              0
-126-129  Shift-IR        0001           0100           1010
-130      Exit1-IR        1              0              0
-131      Update-IR       0              0              0
-132      Run-Test/Idle   1              0              0
-133      Select-DR-Scan  0              0              0
-134      Capture-DR      0              0              0
-135-147  Shift-DR        0000000000001  1111111111111  0000000000000
-148      Exit1-DR        1              0              0
-149      Update-DR       0              0              0
-=======  ==============  =============  =============  =============
+.. include:: integration_test_tables.rst
+   :start-after: .. control begin
+   :end-before: .. control end
 
-The table below loads MBIST_STATUS and shows the seventh status scan of the
-passing run. Steps 160 to 285 are the first six scans and are left out. The
-TDO stream of the seventh gives 0x0001.
+The table below loads MBIST_STATUS and shows the last status scan of the
+passing run.
 
-=======  ==============  ================  ================  ================
-Steps    State           TMS               TDI               TDO
-=======  ==============  ================  ================  ================
-150      Run-Test/Idle   1                 0                 0
-151      Select-DR-Scan  1                 0                 0
-152      Select-IR-Scan  0                 0                 0
-153      Capture-IR      0                 0                 0
-154-157  Shift-IR        0001              1100              1010
-158      Exit1-IR        1                 0                 0
-159      Update-IR       0                 0                 0
-286      Run-Test/Idle   1                 0                 0
-287      Select-DR-Scan  0                 0                 0
-288      Capture-DR      0                 0                 0
-289-304  Shift-DR        0000000000000001  0000000000000000  1000000000000000
-305      Exit1-DR        1                 0                 0
-306      Update-DR       0                 0                 0
-=======  ==============  ================  ================  ================
+.. include:: integration_test_tables.rst
+   :start-after: .. status begin
+   :end-before: .. status end
 
-With bit 17 of the lane 1 coefficient RAM held at 1, the seventh scan reads
-0x0201 instead (bit 9 is the fail flag of macro 5).
+With a fault planted in a coefficient RAM, the last scan reads that macro's
+fail flag as well.
 
-=======  ==============  ================  ================  ================
-Steps    State           TMS               TDI               TDO
-=======  ==============  ================  ================  ================
-286      Run-Test/Idle   1                 0                 0
-287      Select-DR-Scan  0                 0                 0
-288      Capture-DR      0                 0                 0
-289-304  Shift-DR        0000000000000001  0000000000000000  1000000001000000
-305      Exit1-DR        1                 0                 0
-306      Update-DR       0                 0                 0
-=======  ==============  ================  ================  ================
+.. include:: integration_test_tables.rst
+   :start-after: .. fault scan begin
+   :end-before: .. fault scan end
 
 8.5 Simulating the netlist
 --------------------------
