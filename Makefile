@@ -19,6 +19,11 @@ $(error GRADE=$(GRADE) is not one of $(GRADES))
 endif
 
 BUILD      ?= build/flow$(grade_suffix)
+
+# The simulations of the netlist run the core clock at the grade's period,
+# read from its constraints.
+export CORE_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 / 1000 }' \
+                           constraints/grade_$(GRADE).sdc)
 REPORT_DIR := $(BUILD)/reports
 LOG_DIR    := $(BUILD)/logs
 STAMP_DIR  := $(BUILD)/stamps

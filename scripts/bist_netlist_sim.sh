@@ -22,7 +22,7 @@ cd "$root" || exit 1
 # SIM_NETLIST_BUILDS names the builds to run, fourstate (SIM_NETLIST) and
 # twostate (SIM_NETLIST_TWOSTATE). SIM_NETLIST_ARGS go to every run.
 builds=${SIM_NETLIST_BUILDS:-fourstate twostate}
-run_args=${SIM_NETLIST_ARGS:-}
+run_args="${SIM_NETLIST_ARGS:-}${CORE_PERIOD_NS:+ +core_period_ns=$CORE_PERIOD_NS}"
 time_limit=${SIM_TIMEOUT:-3600}
 model_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 macro_models=${MACRO_MODELS:-$(ls rtl/models/*.v)}

@@ -62,6 +62,7 @@ status=0
 for run in resets tck_stopped; do
     plusargs=()
     [ "$run" = tck_stopped ] && plusargs=(+tck_stopped)
+    [ -n "${CORE_PERIOD_NS:-}" ] && plusargs+=("+core_period_ns=$CORE_PERIOD_NS")
     log=$out/$run.log
     timeout "$time_limit" $simulator -f "$filelist" --top fourstate_tb "${plusargs[@]}" > "$log" 2>&1
     code=$?

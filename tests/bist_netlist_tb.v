@@ -14,7 +14,11 @@ module bist_netlist_tb;
 localparam LANES  = 4;
 localparam MACROS = 3 * LANES;
 
-localparam real CORE_HALF_NS = 0.469;
+// The core period is the grade's; +core_period_ns overrides the released one.
+real core_half_ns = 0.469;
+real core_period_ns;
+
+initial if ($value$plusargs("core_period_ns=%f", core_period_ns)) core_half_ns = core_period_ns / 2.0;
 localparam real AHB_HALF_NS  = 1.25;
 localparam real TCK_HALF_NS  = 10.0;
 
@@ -100,7 +104,7 @@ delphinium_cdr dut (
 // Clocks and cycle count
 // ============================================================================
 
-always #(CORE_HALF_NS) core_clk = ~core_clk;
+always #(core_half_ns) core_clk = ~core_clk;
 always #(AHB_HALF_NS)  ahb_hclk = ~ahb_hclk;
 always #(TCK_HALF_NS)  jtag_tck = ~jtag_tck;
 

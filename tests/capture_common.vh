@@ -11,7 +11,10 @@ localparam KIND_AHB    = 2;
 localparam KIND_TCK    = 3;
 
 localparam real TESTER_NS   = 10.0;
-localparam real CORE_NS     = 0.9375;
+real            core_ns     = 0.9375;
+
+// The core period is the grade's; +core_period_ns overrides the released one.
+initial if ($value$plusargs("core_period_ns=%f", core_ns)) ;
 localparam real AHB_NS      = 2.5;
 localparam real TCK_NS      = 20.0;
 
@@ -159,7 +162,7 @@ task capture_pulses;
             ahb_hclk = 1'b0;
             jtag_tck = 1'b0;
         end else begin
-            period = capture_kind == KIND_CORE ? CORE_NS : capture_kind == KIND_AHB ? AHB_NS : TCK_NS;
+            period = capture_kind == KIND_CORE ? core_ns : capture_kind == KIND_AHB ? AHB_NS : TCK_NS;
             for (pulse = 0; pulse < 2; pulse = pulse + 1) begin
                 if (pulse == 1) #(period / 2.0);
                 if (capture_kind == KIND_CORE) core_clk = 1'b1;

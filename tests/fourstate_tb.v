@@ -13,7 +13,11 @@ module fourstate_tb;
 
 localparam LANES = 4;
 
-localparam real CORE_HALF_NS = 0.469;
+// The core period is the grade's; +core_period_ns overrides the released one.
+real core_half_ns = 0.469;
+real core_period_ns;
+
+initial if ($value$plusargs("core_period_ns=%f", core_period_ns)) core_half_ns = core_period_ns / 2.0;
 localparam real AHB_HALF_NS  = 1.25;
 localparam real TCK_HALF_NS  = 10.0;
 
@@ -123,7 +127,7 @@ delphinium_cdr dut (
 
 reg tck_stopped = 1'b0;
 
-always #(CORE_HALF_NS) core_clk = ~core_clk;
+always #(core_half_ns) core_clk = ~core_clk;
 always #(AHB_HALF_NS)  ahb_hclk = ~ahb_hclk;
 
 always begin
