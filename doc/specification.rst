@@ -692,5 +692,40 @@ is listed below with its reason and the run that justified it.
 =========================  ===================  ===============================================
 Item                       1.2 GHz grade        Reason
 =========================  ===================  ===============================================
-Core period                833.3 ps             the grade
+Core period                833.3 ps             the grade (``constraints/grade_1200.sdc``)
+Macro power estimate       1.35 mW per macro    the grade's limits, 1.2 mW scaled with the clock
+Netlist simulations        core clock 0.8333    the own checks run at the grade's period
+                           ns
 =========================  ===================  ===============================================
+
+Synthesis, floorplan, grid, clock tree, Vt set and flow settings are those
+of the released grade. Synthesis at 833 ps met its own estimate with 10 ps
+to spare and 44,654 cells (44,234 released), and the first layout of the
+grade (run r13) met setup and hold in every mode at SS and FF with the
+released flow, so no other setting was changed. The grid was not changed
+either, because the grade's workload read 2.31% of static drop against 2.4%
+(r13). The ECO stage, shared by both grades, routes again the nets that the
+router left with violations, which the released layout has none of.
+
+The grade's stage margins after routing, from ``flow/stage_slack.tcl`` on
+the ECO database of run r13 with the router's extraction, are below beside
+the released ones.
+
+=====  ==============  ==============  ===========================================================
+Stage  Released (ps)   Grade (ps)      Worst path of the grade
+=====  ==============  ==============  ===========================================================
+P0     64.7            44.1            segment rotation to the coefficient RAM's chip enable
+P1     143.5           106.2           bank order to the window register, through the macro read
+P2     220.5           145.5           tap register to a partial-product register
+P3     94.2            57.7            partial product to the compressor tree's sum
+P4     70.3            51.0            tree carry through the final add, rounding and saturation
+P5     49.9            37.6            interpolated sample through the slicer to the KI term
+P6     56.7            31.3            segment rotation through the integrator to the P7 register
+P7     149.1           138.0           synchronized core reset to a context register
+=====  ==============  ==============  ===========================================================
+
+Each stage lost less than the 104.2 ps of the period, because synthesis
+mapped the grade's cones for the shorter clock (SLVT 6.9% of cells at
+synthesis against 3.8%) and repair resized them. After routing only 2.7% of
+cells are SLVT, against 2.5% released. P6 holds the least margin, and the
+threshold registers no longer give P5's worst path.
