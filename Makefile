@@ -502,6 +502,51 @@ $(READBACK_DIR)/trial_top_%.tsv: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)
 	    $(call pnr_run,flow/trial_top.tcl,$(LOG_DIR)/trial_top_$*.log))
 	@test -s $@
 
+# A top that holds the block's Liberty model is timed against the budgets of
+# every mode, one corner a session. A second session reads the same ports
+# back on the hand-off netlist and parasitics, and fails on a missed budget
+# that the model's lack of case analysis does not explain.
+.PHONY: budget-top
+
+BUDGET_CORNERS ?= slow fast
+BUDGET_RUNS     = $(foreach corner,$(BUDGET_CORNERS),$(READBACK_DIR)/budget_top_$(corner).tsv)
+
+readback: budget-top
+
+# The model's figures are kept for reading beside the result.
+.SECONDARY: $(foreach corner,$(BUDGET_CORNERS),$(READBACK_DIR)/budget_model_$(corner).tsv)
+
+budget-top: $(BUDGET_RUNS)
+	@{ head -n 1 $(firstword $(BUDGET_RUNS)); for file in $(BUDGET_RUNS); do tail -n +2 $$file; done; } \
+	    > $(READBACK_DIR)/budget_top.tsv
+	@cut -f 1-10 $(READBACK_DIR)/budget_top.tsv | column -t -s "$$(printf '\t')"
+
+budget_env = BUDGET_BLOCK='$(TOP)' BUDGET_CORNER='$(1)' BUDGET_MODES='$(MODES)' \
+             BUDGET_SDC_DIR='$(HANDOFF_DIR)' BUDGET_NETLIST='$(HANDOFF_DIR)/$(TOP).v' \
+             BUDGET_LIBS='$(call corner_libs,$(view_tag_$(1))) $(MACRO_LIBS)' \
+             BUDGET_DIR='$(READBACK_DIR)/budget_top' \
+             BUDGET_MODEL_RESULT='$(READBACK_DIR)/budget_model_$(1).tsv'
+
+$(READBACK_DIR)/budget_model_%.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_%.lib $(VIEW_SDCS) \
+        flow/budget_top.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	rm -f $@
+	$(call timed,budget_model_$*,($(call budget_env,$*) BUDGET_VIEW=model \
+	    BUDGET_MODEL='$(HANDOFF_DIR)/$(TOP)_$*.lib' \
+	    sta -no_init -no_splash -exit -threads $(THREADS) flow/budget_top.tcl \
+	    > $(LOG_DIR)/budget_model_$*.log 2>&1))
+	@test -s $@
+
+$(READBACK_DIR)/budget_top_%.tsv: $(READBACK_DIR)/budget_model_%.tsv $(HANDOFF_DIR)/$(TOP).v \
+        $(HANDOFF_DIR)/$(TOP)_%.spef $(VIEW_SDCS) flow/budget_top.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	rm -f $@ $@.failed
+	$(call timed,budget_top_$*,($(call budget_env,$*) BUDGET_VIEW=netlist \
+	    BUDGET_SPEF='$(HANDOFF_DIR)/$(TOP)_$*.spef' BUDGET_RESULT='$@' \
+	    sta -no_init -no_splash -exit -threads $(THREADS) flow/budget_top.tcl \
+	    > $(LOG_DIR)/budget_top_$*.log 2>&1))
+	@test -s $@
+
 # ECO_TCL names hand edits, ECO_SPEF sign-off's parasitics as {corner file ...}.
 ECO_TCL  ?= eco/scan_control_slew.tcl
 ECO_SPEF ?=
