@@ -211,6 +211,18 @@ input delay. A maximum delay of one period of their clock bounds the
 wire from the pin, with no hold check. ``jtag_tdo`` is timed against the
 falling edge of ``jtag_tck`` (section 6.3).
 
+``make budget-top`` times a top around the block's Liberty models at SS and
+FF with these budgets, and reads the same ports back on the hand-off
+netlist and parasitics. In run r12 every interface met its budget on the
+netlist in every mode at both corners; the tightest were the sample
+inputs, with 80.8 ps of setup at SS and 5.2 ps of hold at FF. The models
+are written without case analysis, so they show ``core_rst_n`` (func and
+bist at SS), ``scan_en`` and ``scan_mode`` as misses that the netlist does
+not have. With ideal clocks at the block's pins the models also read input
+setup up to 148 ps better than the netlist at SS. A top should therefore
+judge the block's ports from the netlist and SPEF, or from the models with
+that margin (runs/r12_release_1_0_1.rst).
+
 6. Rules for the surrounding logic
 ==================================
 
@@ -399,6 +411,42 @@ flops take their functional data. The clock gates then follow their functional e
   are on the chains. A pattern that loads both stages with 0 keeps the
   reset off through capture, and a 1 in either stage asserts the reset once
   it reaches the last stage. The TAP's asynchronous clear stays inactive.
+
+7.5 Capture check
+-----------------
+
+The own check ``capture`` (``scripts/capture_sim``) applies this protocol
+to the final netlist. It loads every chain through the scan ports with a
+seeded pattern, captures once at the shift clock and once at speed on each
+of the three clocks, and unloads. Each unloaded bit is compared with the
+RTL's next state from the same loaded values, which are deposited into the
+RTL registers by the names of the chain file, with the macros' contents
+copied across at capture. The bench fails any run in which ``scan_en``
+changes in a tester cycle that holds a clock edge. The results below are
+those of run r12, seed 1.
+
+=====================================  ==========================================
+Item                                   Result
+=====================================  ==========================================
+Flops compared at the shift clock      10,084 of 10,085
+Masked at speed, ``core_clk``          63 flops that capture from another domain
+Masked at speed, ``ahb_hclk``          38
+Masked at speed, ``jtag_tck``          18
+Mismatches                             0, in the four-state and two-state builds
+=====================================  ==========================================
+
+``u_tap.dr_shift[17]``, the flop before ``u_tap.tdo_q`` in chain 7, cannot
+be observed. It takes a new value at the first unload edge, half a period
+before the falling-edge flop samples it, so its captured value is always
+lost. The masked flops were found by tracing the netlist from each flop's D
+pin and from the enables of its clock gates back to flops of another clock.
+
+Shifting can make a register file read and write one word at one edge,
+because the macro enables are not blocked in ``scan_mode``. The macro model
+reports the collision, and the check masks the flops that the macro feeds
+in that pattern (129 flops in one pattern of seed 2). A pattern generator
+should constrain the loaded states of the bank controls or mask the same
+flops.
 
 8. TAP and memory BIST
 ======================

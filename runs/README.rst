@@ -26,6 +26,7 @@ r08  global route  44,234 cells  -298.7    -298.7    +7.2       0         not ru
 r09  sign-off      44,234 cells  +74.6     0         +3.6       0         0        7,616            r08_r09_scan_enable.rst
 r10  sign-off      44,234 cells  +57.9     0         +5.5       0         0        7,651            r10_clean_signoff.rst
 r11  release       44,234 cells  +57.9     0         +5.5       0         0        7,651            r11_release_1_0.rst
+r12  release       44,234 cells  +57.9     0         +5.5       0         0        7,651            r12_release_1_0_1.rst
 ===  ============  ============  ========  ========  =========  ========  =======  ===============  =======================
 
 Setup and hold of r01 and r02 are the router's own figures after the repair
@@ -43,4 +44,6 @@ but ``record``, whose figures had moved with the new shift constraints.
 r10 is one ``make signoff`` call from a clean clone of a5a3c69, and gave
 SIGNOFF PASS with the project's own checks passing. r11 is release 1.0,
 one ``make release`` call from a clean clone of 73ef2c4, with the same
-figures under the release bars and the hand-off views read back.
+figures under the release bars and the hand-off views read back. r12 is
+release 1.0.1, one ``make release`` call from a clean clone of c191404,
+with the capture check among the own checks; its final DEF is that of r11.
