@@ -18,3 +18,22 @@ delphinium_cdr,setup_slack_ns,0.057854
 delphinium_cdr,synth_cells,44234
 delphinium_cdr,timed_endpoints,94416
 delphinium_cdr,wire_length_um,411986
+delphinium_cdr_1200,bench_bist_cycles,3933
+delphinium_cdr_1200,bench_cycles,23713
+delphinium_cdr_1200,bench_lock_rms_error,5.299
+delphinium_cdr_1200,bench_settled_fraction,0.886896
+delphinium_cdr_1200,bench_symbols_per_lane_cycle,1
+delphinium_cdr_1200,cell_area_um2,7653.07
+delphinium_cdr_1200,core_area_um2,20320.7
+delphinium_cdr_1200,die_area_um2,21100.5
+delphinium_cdr_1200,excepted_endpoints,758
+delphinium_cdr_1200,exceptions,24
+delphinium_cdr_1200,hold_slack_ns,0.005134
+delphinium_cdr_1200,max_delays_ns,23.3333
+delphinium_cdr_1200,multicycles,3
+delphinium_cdr_1200,period_ns,0.8333
+delphinium_cdr_1200,power_mw,95.5574
+delphinium_cdr_1200,setup_slack_ns,0.030581
+delphinium_cdr_1200,synth_cells,44654
+delphinium_cdr_1200,timed_endpoints,94408
+delphinium_cdr_1200,wire_length_um,424275
