@@ -27,6 +27,8 @@ r09  sign-off      44,234 cells  +74.6     0         +3.6       0         0     
 r10  sign-off      44,234 cells  +57.9     0         +5.5       0         0        7,651            r10_clean_signoff.rst
 r11  release       44,234 cells  +57.9     0         +5.5       0         0        7,651            r11_release_1_0.rst
 r12  release       44,234 cells  +57.9     0         +5.5       0         0        7,651            r12_release_1_0_1.rst
+r13  sign-off      44,654 cells  +30.6     0         +5.1       0         3        7,653            r13_r14_grade_1200.rst
+r14  sign-off      44,654 cells  +30.6     0         +5.1       0         0        7,653            r13_r14_grade_1200.rst
 ===  ============  ============  ========  ========  =========  ========  =======  ===============  =======================
 
 Setup and hold of r01 and r02 are the router's own figures after the repair
@@ -47,3 +49,7 @@ one ``make release`` call from a clean clone of 73ef2c4, with the same
 figures under the release bars and the hand-off views read back. r12 is
 release 1.0.1, one ``make release`` call from a clean clone of c191404,
 with the capture check among the own checks; its final DEF is that of r11.
+r13 and r14 are the 1.2 GHz grade (0.8333 ns): r13 failed sign-off's
+routing check on three faults that the router left, which the ECO stage
+now clears, and r14, one ``make level-signoff GRADE=1200`` call from a
+clean clone of bed267b, gave SIGNOFF PASS at the grade's level.
