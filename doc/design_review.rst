@@ -120,4 +120,16 @@ No.  Status
 15   passed: ``bist``, a core reset after a BIST run starts no BIST
 16   passed: ``resets``
 17   passed: ``coef``
+G1   passed: r14 sign-off slack, 84 of 84 items in the four modes at SS, TT
+     and FF, with every port budget met
+G2   done: in r13 and r14 P5's worst path starts at the P4 sample register,
+     with 37.6 ps (specification, section 11.6)
+G3   passed: r14 keeps 44.1 ps in P0 and 106.2 ps in P1, with the 10% macro
+     derate; both are estimates on typical-only views
+G4   passed: r14 sign-off ir, 2.31% at the grade's 95.6 mW, and the own ``ir``
+     check, 2.89% at 1.25 x; no grid change was needed
+G5   passed: own ``slvt`` check on r14, 2.71%
+G6   passed: in r13 the flow read +29.0 ps of setup after the ECO and
+     sign-off +30.6 ps
+G7   done: specification, section 11.6
 ===  ==========================================================================
