@@ -104,6 +104,41 @@ in the same call) equals that of r13 in the specification, section 11.6,
 but P4 (50.9 ps against 51.0 ps). The picture ``doc/layout_1200.png`` is
 r14's routed layout.
 
+Views and read-back of r14
+==========================
+
+After the sign-off call, ``make views readback GRADE=1200 THREADS=8`` wrote
+the grade's hand-off views from r14's ECO database, at commit 6eaf53f, and
+read them back (``make -k`` for the rest after the first miss). No mode had
+an unconstrained endpoint, but every mode and corner missed the read-back's
+2 ps tolerance against sign-off, by at most 2.97 ps, with the read-back the
+more optimistic. Slack in ps, read-back against sign-off:
+
+=======  =======  =========  ==========  ========  ==========
+Mode     Corner   Setup      Difference  Hold      Difference
+=======  =======  =========  ==========  ========  ==========
+func     SS       29.803     -0.778      16.866    +2.403
+func     FF       200.959    +2.972      5.042     -0.092
+func     TT       145.810    +2.503      9.210     -0.518
+shift    SS       3,777.813  -0.778      16.866    +2.403
+shift    FF       4,319.138  +2.972      5.042     -0.092
+shift    TT       4,139.712  +2.502      9.210     -0.518
+=======  =======  =========  ==========  ========  ==========
+
+Capture and bist read as func. The released grade's views stay within
+1.33 ps. The likely cause is the one already listed for the released views:
+each hand-off SDC names one reference register for the port budgets, where
+sign-off picks one per corner, and at the shorter period the choice moves
+more. It was not confirmed. The check stays failing and the grade's views
+are not released.
+
+``make budget-top`` in the same call met every port budget on the netlist
+in all four modes at SS and FF: of 120 rows, 93 met on both views, 23 were
+model misses explained by the model's lack of case analysis, and 4 have no
+check in the model but meet on the netlist. The tightest are the sample
+inputs, with 29.8 ps of setup at SS (80.8 ps released) and 5.0 ps of hold
+at FF on the netlist.
+
 Weak points
 ===========
 
@@ -111,5 +146,6 @@ The grade's setup margin is +30.6 ps at SS against +57.9 ps released, and
 P6 holds the least (31.3 ps with the router's extraction). The macro paths
 rest on typical-only views with a 10% derate. The hold-buffer share is
 counted over all four modes together, so each mode's own share, shift
-included, is at most 1.98%. The views and release bars of the grade were
-not run in this session.
+included, is at most 1.98%. The grade's read-back misses its tolerance by
+up to 0.97 ps, and its release bars and a ``make signoff`` call that builds
+both levels were not run.
