@@ -35,8 +35,11 @@ View                                  Content
 ``delphinium_cdr_fast.lib``
 ``delphinium_cdr.v``                  final netlist
 ``delphinium_cdr_*.spef``             parasitics per corner
-``func.sdc`` ... ``bist.sdc``         the four mode constraints, written by the timer
-                                      with the port budgets resolved; each reads alone
+``func_slow.sdc`` ...                 the constraints of each of the four modes at each
+``bist_fast.sdc``                     corner (``MODE_CORNER.sdc``, twelve files), written
+                                      by the timer with the port budgets resolved, each
+                                      in a session with one corner loaded; each reads
+                                      alone
 ``scan_chains.txt``                   chain order, domains, polarity and lockups
 ====================================  ===============================================
 
@@ -170,10 +173,10 @@ analysis are constants for the tester and the chip.
 =========  ====================  ==================================  =============  =============  ====================
 Mode       Constraints           Clocks                              ``scan_mode``  ``scan_en``    Resets
 =========  ====================  ==================================  =============  =============  ====================
-func       ``func.sdc``          functional periods, asynchronous    0              0              asynchronous inputs
-bist       ``bist.sdc``          functional periods, asynchronous    0              0              asynchronous inputs
-capture    ``capture.sdc``       functional periods, asynchronous    1              0              held at 1
-shift      ``shift.sdc``         all three at 10 ns, in phase        1              timed input    timed inputs
+func       ``func_*.sdc``        functional periods, asynchronous    0              0              asynchronous inputs
+bist       ``bist_*.sdc``        functional periods, asynchronous    0              0              asynchronous inputs
+capture    ``capture_*.sdc``     functional periods, asynchronous    1              0              held at 1
+shift      ``shift_*.sdc``       all three at 10 ns, in phase        1              timed input    timed inputs
 =========  ====================  ==================================  =============  =============  ====================
 
 The functional periods are 0.9375 ns for ``core_clk``, 2.5 ns for
@@ -187,7 +190,10 @@ counts from the clock's edge at the block's registers, because each mode
 file takes the register nearest the mean latency as the reference pin
 (``set_input_delay -reference_pin``). At the port, the budget therefore
 starts one mean register latency (section 5.1) after the clock port's edge.
-Every minimum delay is 0.
+Every minimum delay is 0. The register nearest the mean differs between
+corners, so each hand-off constraint file is written for one corner and
+names the register that sign-off takes at that corner; its header gives
+the register's offset from the mean.
 
 ======================================  ===========  ==============  ==============  =======
 Ports                                   Clock        func and bist   capture         shift

@@ -667,6 +667,13 @@ and repair are those of the released grade, and the share of hold buffers,
 counted with shift, is recorded for every mode. The released share was
 2.18% against the 8% cap.
 
+Hold repair works on every mode and corner at once, so its buffers carry no
+mode. The layout reports (``make hold-modes``) count a buffer for a mode
+where that mode's worst hold path through it, on sign-off's parasitics at
+SS or FF, would miss the 5 ps repair margin without the delay of the hold
+buffers on that path. The own hold check then holds each mode's share, as
+well as the share of all hold buffers together, under the cap.
+
 11.5 Power and drop
 -------------------
 

@@ -27,7 +27,12 @@ if {$view ni {model netlist}} {
     error "budget top: BUDGET_VIEW is model or netlist, not $view"
 }
 
-set files [concat $libraries [list $netlist] [lmap mode $modes { file join $sdc_dir $mode.sdc }]]
+# The hand-off constraints of a mode at the session's corner
+proc handoff_sdc {mode} {
+    file join $::sdc_dir ${mode}_$::corner.sdc
+}
+
+set files [concat $libraries [list $netlist] [lmap mode $modes { handoff_sdc $mode }]]
 if {$view eq "model"} {
     set model [setting BUDGET_MODEL]
     lappend files $model
@@ -242,8 +247,8 @@ if {$view eq "model"} {
     # Clocks, uncertainty, port budgets, drivers, loads and exceptions are
     # those of the block's own constraints (constraints/at_speed.sdc and
     # shift.sdc, held to the limits file by sign-off), as the timer resolved
-    # them into the hand-off SDC of each mode. Four kinds of line are left
-    # out, since the model cannot take them:
+    # them into the hand-off SDC of each mode at this corner. Four kinds of
+    # line are left out, since the model cannot take them:
     #   -reference_pin names a register inside the block. The clocks stay
     #   ideal at the block's clock pins, so the timer takes the model's
     #   clock tree path out of its arcs and each budget counts from the
@@ -257,11 +262,11 @@ if {$view eq "model"} {
     set cut_hold {}
     foreach mode $modes {
         set kept {}
-        foreach command [sdc_commands [file join $sdc_dir $mode.sdc]] {
+        foreach command [sdc_commands [handoff_sdc $mode]] {
             if {[regexp {^\s*(current_design|set_propagated_clock|set_case_analysis|set_timing_derate)\M} $command]} continue
             regsub {\s+-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $command {} command
             if {[regexp {get_(pins|cells|nets|lib_cells|lib_pins)\M} $command]} {
-                error "budget top: $mode.sdc names an object inside the block: $command"
+                error "budget top: [file tail [handoff_sdc $mode]] names an object inside the block: $command"
             }
             if {[regexp {^set_(input|output)_delay\s+(\S+)\s+-clock\s+\[get_clocks\s+\{(\S+)\}\](\s+-clock_fall)?.*\s-max\s.*\[get_ports\s+\{(\S+)\}\]$} \
                     $command -> kind value clock fall port]} {
@@ -276,7 +281,7 @@ if {$view eq "model"} {
         }
         set mode_file $work_dir/${top}_${mode}_$corner.sdc
         set stream [open $mode_file w]
-        puts $stream "# Constraints of $top in mode $mode, written by flow/budget_top.tcl from [file join $sdc_dir $mode.sdc]"
+        puts $stream "# Constraints of $top in mode $mode, written by flow/budget_top.tcl from [handoff_sdc $mode]"
         puts $stream [join $kept \n]
         close $stream
 
@@ -356,7 +361,7 @@ read_spef -name extracted $spef
 set constants {}
 set mode_cases {}
 foreach mode $modes {
-    set file [file join $sdc_dir $mode.sdc]
+    set file [handoff_sdc $mode]
     set_mode $mode
     define_scene $mode -mode $mode -liberty $libraries -spef extracted
     read_mode_sdc $mode $file
@@ -380,7 +385,7 @@ proc free_mode {mode} {
     if {$free ni [sta::scenes]} {
         set file $::work_dir/${free}_$::corner.sdc
         set stream [open $file w]
-        puts $stream [join [lsearch -all -inline -not -regexp [sdc_commands [file join $::sdc_dir $mode.sdc]] \
+        puts $stream [join [lsearch -all -inline -not -regexp [sdc_commands [handoff_sdc $mode]] \
             {^\s*set_case_analysis\M}] \n]
         close $stream
         set_mode $free

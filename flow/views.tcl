@@ -5,7 +5,8 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-# VIEW is abstract, parasitics, model (with CORNER) or constraints (with MODE).
+# VIEW is abstract, parasitics, model (with CORNER) or constraints (with MODE
+# and CORNER).
 # Every view is read from the DEF that sign-off judges.
 set view        [env_or VIEW abstract]
 set view_def    [file normalize [env_or VIEW_DEF $results_dir/7_eco.def]]
@@ -104,33 +105,29 @@ if {$view eq "model"} {
 }
 
 # ------------------------------------------------------------------------------
-# Standalone constraints of one mode
+# Standalone constraints of one mode at one corner
 # ------------------------------------------------------------------------------
 
-# The mode's constraints are read with every view corner loaded, so that
-# each port budget counts from one register near the mean clock arrival at
-# all of them. The timer then writes them out with every value resolved.
+# The mode's constraints are read with only the corner's libraries and
+# parasitics loaded, as sign-off reads them, so that each port budget counts
+# from the register nearest the mean clock arrival at that corner, which is
+# the register that sign-off takes. One file for all corners had to name one
+# register for all of them, and the 1.2 GHz grade's read-back (run r14) then
+# missed sign-off's slack by up to 2.97 ps. The timer writes the constraints
+# out with every value resolved.
 if {$view eq "constraints"} {
-    set mode [env_or MODE func]
-    foreach corner $all_corners {
-        foreach lib [corner_libraries $corner] { lappend libraries $lib }
-    }
-    foreach lib [lsort -unique $libraries] {
-        read_liberty $lib
-    }
+    set mode   [env_or MODE func]
+    set corner [env_or CORNER slow]
+    read_corners [list $corner]
     read_def $view_def
-    read_spef -name extracted [spef_file [lindex $all_corners 0]]
-    set_mode $mode
-    foreach corner $all_corners {
-        define_scene $corner -mode $mode -liberty [corner_libraries $corner] -spef extracted
-    }
     set ::clock_tree_built 1
+    read_spef [spef_file $corner]
     set ::env(SIGNOFF_MODE) $mode
     read_sdc_checked [file join $sdc_dir $mode.sdc]
     foreach clock [all_clocks] {
         if {![$clock is_virtual]} { set_propagated_clock $clock }
     }
-    set written $work_dir/$mode.sdc
+    set written $work_dir/${mode}_$corner.sdc
     write_sdc -no_timestamp -digits 4 $written
 
     set stream [open $written]
@@ -144,16 +141,12 @@ if {$view eq "constraints"} {
     set notes {}
     foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{([^\}]+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $body] {
         if {[dict exists $notes "$clock $pin"]} continue
-        set offsets {}
-        foreach corner $all_corners {
-            with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_pins $pin]]
-            if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-                error "no rising arrival of $clock at $pin in: $text"
-            }
-            set mean [mean_clock_arrival $clock $corner]
-            lappend offsets [format "%s %+.2f" $corner [expr {($early + $late) / 2.0 - $mean}]]
+        with_output_to_variable text [list report_arrival -digits 4 [get_pins $pin]]
+        if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+            error "no rising arrival of $clock at $pin in: $text"
         }
-        dict set notes "$clock $pin" [join $offsets {, }]
+        set mean [mean_clock_arrival $clock]
+        dict set notes "$clock $pin" [format "%+.2f" [expr {($early + $late) / 2.0 - $mean}]]
     }
 
     with_output_to_variable text { report_units }
@@ -162,18 +155,19 @@ if {$view eq "constraints"} {
         error "no time or capacitance unit in: $text"
     }
 
-    set stream [open $handoff_dir/$mode.sdc w]
-    puts $stream "# $mode.sdc: standalone constraints of mode $mode for $design"
+    set handoff $handoff_dir/${mode}_$corner.sdc
+    set stream [open $handoff w]
+    puts $stream "# [file tail $handoff]: standalone constraints of mode $mode at the $corner corner for $design"
     puts $stream "# Written by flow/views.tcl from [file join $sdc_dir $mode.sdc] on [file tail $view_def]."
     puts $stream "# Port budgets count from the clock arrival at a reference register,"
-    puts $stream "# whose offset from the mean register arrival of its clock (in"
-    puts $stream "# $time_unit) follows for each view corner."
-    dict for {key offsets} $notes {
-        puts $stream "#   reference [lindex $key 0] [lindex $key 1]: $offsets"
+    puts $stream "# whose offset from the mean register arrival of its clock at this"
+    puts $stream "# corner (in $time_unit) follows."
+    dict for {key offset} $notes {
+        puts $stream "#   reference [lindex $key 0] [lindex $key 1]: $offset"
     }
     puts $stream "set_units -time $time_unit -capacitance $capacitance_unit"
     puts $stream $body
     close $stream
-    puts "wrote $handoff_dir/$mode.sdc"
-    dict for {key offsets} $notes { puts "reference $key: $offsets" }
+    puts "wrote $handoff"
+    dict for {key offset} $notes { puts "reference $key: $offset" }
 }

@@ -50,7 +50,8 @@ step hold        python3 scripts/check_hold_buffers.py "$BUILD/$FINAL.def" --hol
 # ------------------------------------------------------------------------------
 
 step shift       env VERILATOR="${SCAN_SIM_VERILATE:-verilator}" scripts/scan_shift_sim \
-                     --netlist "$BUILD/$FINAL.v" --chains "$BUILD/reports/scan_chains.txt"
+                     --netlist "$BUILD/$FINAL.v" --chains "$BUILD/reports/scan_chains.txt" \
+                     --work "$CHECK_DIR/scan_sim"
 step capture     scripts/capture_sim --netlist "$BUILD/$FINAL.v" --chains "$BUILD/reports/scan_chains.txt"
 step fourstate   scripts/fourstate_sim.sh netlist "$BUILD/$FINAL.v"
 step bist        scripts/bist_netlist_sim.sh netlist "$BUILD/$FINAL.v"
