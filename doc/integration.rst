@@ -219,15 +219,16 @@ falling edge of ``jtag_tck`` (section 6.3).
 
 ``make budget-top`` times a top around the block's Liberty models at SS and
 FF with these budgets, and reads the same ports back on the hand-off
-netlist and parasitics. In run r12 every interface met its budget on the
+netlist and parasitics. In run r16 every interface met its budget on the
 netlist in every mode at both corners; the tightest were the sample
-inputs, with 80.8 ps of setup at SS and 5.2 ps of hold at FF. The models
+inputs, with 82.1 ps of setup at SS and 6.7 ps of hold at FF (30.6 ps and
+6.6 ps in the 1.2 GHz grade). The models
 are written without case analysis, so they show ``core_rst_n`` (func and
 bist at SS), ``scan_en`` and ``scan_mode`` as misses that the netlist does
 not have. With ideal clocks at the block's pins the models also read input
 setup up to 148 ps better than the netlist at SS. A top should therefore
 judge the block's ports from the netlist and SPEF, or from the models with
-that margin (runs/r12_release_1_0_1.rst).
+that margin (runs/r12_release_1_0_1.rst, runs/r15_r16_release_1_1.rst).
 
 6. Rules for the surrounding logic
 ==================================

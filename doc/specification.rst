@@ -674,6 +674,21 @@ SS or FF, would miss the 5 ps repair margin without the delay of the hold
 buffers on that path. The own hold check then holds each mode's share, as
 well as the share of all hold buffers together, under the cap.
 
+=================  =====================  =====================
+Hold buffers       Released grade (r16)   1.2 GHz grade (r16)
+=================  =====================  =====================
+func               1.45%                  1.24%
+capture            1.45%                  1.24%
+bist               1.45%                  1.24%
+shift              1.69%                  1.49%
+all modes          2.18%                  1.98%
+=================  =====================  =====================
+
+Shares are of cell area without macros, fill, tap and decap cells. In r16's
+released grade the lists of capture and bist hold exactly func's buffers,
+and shift's holds func's and 227 more. The grade needs fewer hold buffers than the
+released grade, so faster SLVT data paths did not raise the share.
+
 11.5 Power and drop
 -------------------
 

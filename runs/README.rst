@@ -29,6 +29,10 @@ r11  release       44,234 cells  +57.9     0         +5.5       0         0     
 r12  release       44,234 cells  +57.9     0         +5.5       0         0        7,651            r12_release_1_0_1.rst
 r13  sign-off      44,654 cells  +30.6     0         +5.1       0         3        7,653            r13_r14_grade_1200.rst
 r14  sign-off      44,654 cells  +30.6     0         +5.1       0         0        7,653            r13_r14_grade_1200.rst
+r15  sign-off      44,234 cells  +57.9     0         +5.5       0         0        7,651            r15_r16_release_1_1.rst
+r15  sign-off      44,654 cells  +30.6     0         +5.1       0         0        7,653            r15_r16_release_1_1.rst
+r16  release       44,234 cells  +57.9     0         +5.5       0         0        7,651            r15_r16_release_1_1.rst
+r16  release       44,654 cells  +30.6     0         +5.1       0         0        7,653            r15_r16_release_1_1.rst
 ===  ============  ============  ========  ========  =========  ========  =======  ===============  =======================
 
 Setup and hold of r01 and r02 are the router's own figures after the repair
@@ -53,3 +57,8 @@ r13 and r14 are the 1.2 GHz grade (0.8333 ns): r13 failed sign-off's
 routing check on three faults that the router left, which the ECO stage
 now clears, and r14, one ``make level-signoff GRADE=1200`` call from a
 clean clone of bed267b, gave SIGNOFF PASS at the grade's level.
+r15 is one ``make signoff`` call from a clean clone of 45abfab that built
+and signed off both levels, the released grade (44,234 cells) and the
+1.2 GHz grade (44,654 cells), with the same final DEFs as r12 and r14. r16
+is release 1.1, one ``make release`` call from a clean clone of 43e70e2,
+with the same DEFs again, under the release bars at both levels.
