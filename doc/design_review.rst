@@ -84,6 +84,42 @@ G7   The table of differences lists only the period       low       Section 11.6
                                                                     reason and run
 ===  ===================================================  ========  ==================================================  ==========================================
 
+The plan of ECO 1 (specification, section 12) was reviewed once, before the
+flow was changed, from the requirements, the specification and the change
+request alone. Its findings are E1 to E8. The plan then reviewed had a
+collision guard that dropped a bank read meeting a bank write in
+``scan_mode`` and left the writes live; E2 changed that.
+
+===  ===================================================  ========  ==================================================  ==========================================
+No.  Failing case                                         Severity  Fix                                                 Cover
+===  ===================================================  ========  ==================================================  ==========================================
+E1   A loaded read-pending state makes the read data      high      None in the circuit, since a read data hold would   integration notes 7.4; listed as a
+     flops take the macro's held output at the launch               sit on P1. The held output is a word of known       weakness in the README
+     edge, which the previous pattern's last read set,              contents; the notes tell a pattern generator to
+     so a generator that runs patterns alone sees X                 keep it across patterns or treat those flops as
+                                                                    unknown at the launch edge
+E2   With writes live in capture, pattern 2 reads a       high      Every macro write blocked in ``scan_mode``; the     strict capture check, seeds 1 to 3, no
+     word that pattern 1 wrote, so a pattern run alone              guard, its NAND2 gates and the address question     refill, no mask, macro contents
+     or reordered gives another result                              are gone                                            compared after every capture
+E3   One gate on P0 takes the grade below the 40 ps of    medium    AND2 (SLVT) at the driver, so it drives the long    stage table before and after on both
+     section 11.2; the guard added a second gate                    wire; the P0 figure after the ECO is recorded,      grades; sign-off ``slack``
+                                                                    and sign-off's slack is the bar
+E4   The locked bench ties ``scan_en`` and                medium    Shift check with macro contents, strict capture     own ``shift`` and ``capture`` checks on
+     ``scan_mode`` low, and the layout's equivalence                check with macro contents compared to the RTL;      the ECO levels, each seen to fail on a
+     holds ``scan_en`` low, so a wrong scan term                    mutants that only a high scan input shows are       released database
+     passes both                                                    listed where they survive
+E5   A limit of 150 routed nets lets the router move      medium    ``nets_rerouted`` at most 65, the nets whose pins   sign-off ``frozen`` and ``goals``
+     65 nets whose pins did not change                              change; the touched nets are routed alone with
+                                                                    every other net held
+E6   The scan ports are both held by case analysis and    low       Section 12.5 states that both are held in func,     sign-off ``slack`` and ``constrained``
+     given a half-period budget outside shift                       bist and capture, so no new path from them is
+                                                                    timed there
+E7   The plan left out CI, the record check, the stage    medium    Section 12.6 lists them                             ``runs/`` record of the ECO runs
+     table, views and read-back, and the run records
+E8   The allowance of 24 hold cells has no basis          low       Set from the shift hold slack of the placed ECO:    sign-off ``slack`` in shift at FF;
+                                                                    the worst new path kept 28.8 ps, so no hold cell    ``cells_added`` of 36
+===  ===================================================  ========  ==================================================  ==========================================
+
 2. Status of the covers
 =======================
 

@@ -391,8 +391,11 @@ During shift:
   compared.
 
 A load takes as many shift cycles as the longest chain needs, 631 in run
-r10. The macros are not on the chains, and their enables are not blocked in
-``scan_mode``, so shifting can write them.
+r10. The macros are not on the chains. In the ECO 1 levels, which ship from
+release 1.2, no macro is read or written while ``scan_en`` is high, so a load
+and an unload leave every macro word and read data register as it was. In
+the released levels of releases 1.0 to 1.1 the enables are live in
+``scan_mode``, so shifting can write the macros.
 
 7.4 Capture
 -----------
@@ -413,6 +416,18 @@ flops take their functional data. The clock gates then follow their functional e
   their inactive level, high, from the end of shift to the end of capture.
   ``capture.sdc`` sets all three to 1 by case analysis, so no reset edge is
   timed against the capture clocks.
+* In the ECO 1 levels every macro can be read in capture and none is
+  written (``doc/interface.rst``, section 8). The contents at the first
+  capture are those that the test's set-up left, and they stay so in every
+  pattern. After a BIST run each word holds the last background of the
+  March test (section 8), a known value.
+* A flop behind a macro takes, at a capture edge, the word that the macro
+  read at the edge before, or the macro's held read data where no read was
+  enabled. At the launch edge of a pattern the held read data is the word
+  read last in the previous pattern, or in the set-up. A pattern generator
+  that runs patterns alone treats those flops as unknown at the launch edge
+  (a loaded read-pending state), or keeps the macros' read data from one
+  pattern to the next.
 * With the pins high, a domain's reset in capture comes only from its
   synchronizer stages (``u_core_reset.stage``, ``u_ahb_reset.stage``), which
   are on the chains. A pattern that loads both stages with 0 keeps the

@@ -237,3 +237,26 @@ with start set raises the BIST request with the mask held. The request
 falls by itself once the core acknowledges it. Capture-DR of MBIST_CTRL
 loads the request level and the held mask. Capture-DR of MBIST_STATUS loads
 the status as last passed from the core.
+
+8. Macros in scan
+=================
+
+The ECO 1 levels (``delphinium_cdr_eco1`` and ``delphinium_cdr_1200_eco1``)
+block the macros in scan as the table below gives. The released levels
+leave every macro enable live in ``scan_mode``.
+
+=====================  ============================================================
+Inputs                 Macros
+=====================  ============================================================
+``scan_en`` = 1        no macro is read or written; contents and read data hold
+``scan_mode`` = 1,     every macro can be read, none is written; a coefficient
+``scan_en`` = 0        write becomes a read of the same word, a bank write is
+                       dropped
+``scan_mode`` = 0,     as in function and BIST
+``scan_en`` = 0
+=====================  ============================================================
+
+A macro that is not enabled at an edge keeps its read data. The registers
+behind a macro load its read data in the cycle after each read that the
+loaded state issues, whether or not the macro was enabled, so in a capture
+they can take the held word of an earlier read.

@@ -751,3 +751,229 @@ mapped the grade's cones for the shorter clock (SLVT 6.9% of cells at
 synthesis against 3.8%) and repair resized them. After routing only 2.7% of
 cells are SLVT, against 2.5% released. P6 holds the least margin, and the
 threshold registers no longer give P5's worst path.
+
+12. ECO 1: macro enables in scan
+================================
+
+12.1 Reason
+-----------
+
+In the released levels the twelve macros' read and write enables are live in
+``scan_mode``. Every chain load therefore writes random words into the
+macros, and a register file can be read and written at one word at one edge,
+which leaves its read data undefined. The capture check of run r12 had to
+fill the macros again after each load and mask the flops behind a colliding
+register file (129 flops in one pattern of seed 2). A tester does neither,
+so a capture would read what the shift wrote, and a collision gives an
+unknown value to any pattern generator.
+
+ECO 1 blocks every macro access in shift and every macro write in
+``scan_mode``. It is a functional change of both released levels,
+``delphinium_cdr`` and ``delphinium_cdr_1200``, which ship the same RTL.
+With ``scan_mode`` and ``scan_en`` low the block is unchanged.
+
+12.2 Behaviour
+--------------
+
+The macros behave as below after the ECO.
+
+======================  ======================================================
+Condition               Macro behaviour
+======================  ======================================================
+``scan_en`` high        no macro is read or written, so the contents and the
+                        read data registers hold through any load and unload
+``scan_mode`` high,     every macro can be read and none is written, so no
+``scan_en`` low         read meets a write and the contents stay those of the
+                        test's set-up in every pattern, in any order
+``scan_mode`` low,      as released, in func and in bist
+``scan_en`` low
+======================  ======================================================
+
+A macro that is not enabled keeps its read data output, as the macro models
+give. A write that the datapath or BIST issues in a capture is dropped by
+the banks, and becomes a read of the same word in the coefficient RAM,
+whose chip enable stays live.
+
+12.3 Circuit
+------------
+
+The change is made at each macro's enable pins inside the wrappers
+``cdr_sram_1r1w`` and ``cdr_sram_1rw``, behind the BIST multiplexers, so that
+BIST and the datapath are blocked alike. The wrappers gain the inputs
+``scan_en`` and ``scan_mode``, which ``cdr_lane``, ``cdr_sample_buffer`` and
+``cdr_coef_store`` pass down from the ports.
+
+=========================  ==================================================================
+Macro pin                  Patched function
+=========================  ==================================================================
+bank ``wen_in``            ``write_enable & ~(scan_mode | scan_en)``
+bank ``ren_in``            ``read_enable & ~scan_en``
+coefficient RAM ``ce_in``  ``enable & ~scan_en``
+coefficient RAM ``we_in``  ``write & ~(scan_mode | scan_en)``
+=========================  ==================================================================
+
+Here ``read_enable``, ``write_enable``, ``enable`` and ``write`` are the
+outputs of the BIST multiplexers of the released wrappers. Addresses and
+write data are unchanged.
+
+Three circuits were weighed. A collision guard that drops a bank read when
+the bank is written in ``scan_mode`` keeps the writes live, so each
+pattern's result would depend on the words that earlier patterns wrote, and
+a pattern run alone or in another order would differ. An address comparator
+in that guard would also sit on the read address, which P0 forms late. A
+read data hold or bypass multiplexer would sit on P1's read data path and on
+the loop. Blocking the writes in ``scan_mode`` needs neither, keeps the read
+path fully exercised in capture, and costs the capture coverage of the
+write side into the macros, which BIST does not replace. It was chosen.
+
+Each gate adds one AND2 delay to an enable path. The read enables and the
+coefficient RAM's chip enable end P0 (section 3: 64.7 ps released, and
+44.1 ps in the 1.2 GHz grade, with the router's extraction). Their gates are
+strong SLVT cells (AND2x4) placed beside the original driver, so that the
+gate drives the long wire to the macro pin (up to 60 um) in place of the
+P0 logic. The table below gives the stage margins after the ECO from
+``flow/stage_slack.tcl`` with the router's extraction, beside those of the
+released databases.
+
+=====  ==============  ==============  ==============  ==============
+Stage  1.0667 GHz      After ECO 1     1.2 GHz         After ECO 1
+=====  ==============  ==============  ==============  ==============
+P0     64.7            78.9            44.1            35.8
+P1     143.5           143.5           106.2           106.3
+P2     220.5           220.4           145.5           128.7
+P3     94.2            93.7            57.7            58.5
+P4     70.3            70.3            51.0            51.1
+P5     49.9            49.9            37.6            37.6
+P6     56.7            56.7            31.3            31.2
+P7     149.1           149.6           138.0           139.0
+=====  ==============  ==============  ==============  ==============
+
+In the released level the strong gate drives the bank's read enable wire
+faster than the P0 logic did, so P0 gains 14 ps. In the grade the worst P0
+path ends at lane 0's coefficient RAM, whose enable wire is 59 um long, and
+loses 8.3 ps. It keeps 35.8 ps, below the 40 ps that section 11.2 aimed at
+for the typical-only macro timing. A first trial with AND2x2 gates kept
+29.6 ps there. Sign-off's setup slack, with the 10% macro derate, is the
+bar, and the grade's worst path stays in P6. The grade's P2 lost 16.8 ps
+on one path in lane 1, where a new enable wire runs beside the sum output
+of a full adder (FAx1) and adds 0.5 fF of coupling. P1 and the read data
+paths are untouched.
+
+12.4 Implementation
+-------------------
+
+The frozen design is not rebuilt. ``rtl/`` stays as released, and the RTL
+change is the patch ``eco/eco1_rtl.patch``, which make applies to a copy in
+``build/eco1/rtl``. The copy is synthesized with the released script and
+constraints, and that netlist is the reference of the layout's equivalence
+check. The patched RTL is proved equal to the released RTL with
+``scan_mode`` and ``scan_en`` held low.
+
+The layout change is a script on each released level's final database
+(``7_eco``), which writes ``8_eco1``. For each lane it adds the cells below.
+
+=====================================  ===========  ===============================================
+Cells                                  Count        Use
+=====================================  ===========  ===============================================
+inverter of ``scan_en``                1            read and chip enable gates of the lane
+NOR2 of ``scan_mode`` and ``scan_en``  1            write enable gates of the lane
+buffer of ``scan_mode``                1            one link of a chain along the lanes
+bank write enable gates (AND2)         2            ``wen_in``
+bank read enable gates (AND2x4, SLVT)  2            ``ren_in``
+coefficient RAM gates (AND2)           2            ``ce_in`` (AND2x4, SLVT) and ``we_in``
+=====================================  ===========  ===============================================
+
+That is 36 cells for the block. The new cells take free sites beside the
+drivers of the nets that they cut. Every existing cell keeps its place and
+master, only fill cells make way, and only the nets whose pins change are
+routed again. The router moves neighbouring wires when it routes in place
+(63 untouched nets in a first trial), so the touched nets are routed in a
+session of their own, read from the ECO's DEF, in which every other net is
+held as special wiring, and their wiring is spliced into the DEF.
+
+``scan_en`` is taken from the nearest net of its buffer tree in each lane,
+and ``scan_mode`` from its tree in the control column. Each lane has six cut
+enable nets and six gate outputs, the inverter and NOR2 outputs, the tapped
+``scan_en`` net and its ``scan_mode`` link, 16 nets in all, so the block has
+64 and the tapped ``scan_mode`` net, 65. The edits add no hold cell. The
+new paths from ``scan_en`` are timed in shift, and a hold cell would be
+added only where one missed the 5 ps repair margin there.
+
+The sign-off configurations ``signoff/delphinium_cdr_eco1.toml`` and
+``signoff/delphinium_cdr_1200_eco1.toml`` include the locked limits of the
+same names, which equal the released levels' limits. Their ``[frozen]``
+table starts at the released ``7_eco`` database and keeps ports, pins, pin
+order, outline, clock tree and placement. The targets of the change follow
+the plan above. The hold allowance was set from the shift hold slack of the
+new paths, measured on the placed ECO before routing: the worst kept
+28.8 ps at FF, so no hold cell is added and H is 0.
+
+=================  ==========  =================================================
+Figure             Target      Basis
+=================  ==========  =================================================
+``cells_added``    36          36 logic cells and no hold cell (H = 0)
+``cells_moved``    0           no start cell moves
+``nets_rerouted``  65          the nets whose pins change
+=================  ==========  =================================================
+
+12.5 Constraints
+----------------
+
+In func, bist and capture, ``scan_mode`` and ``scan_en`` are held by case
+analysis, so the new gates pass the released enables (func, bist) or hold
+the writes off (capture) and no path from either port is timed there. The
+port budget of the scan ports outside shift therefore binds no new path.
+In shift ``scan_en`` is free and timed as an input at the shift clock, so the
+new paths from ``scan_en`` to the macro pins get setup and hold checks
+there, as its paths to the flops do. No constraint changes.
+
+12.6 Verification
+-----------------
+
+The ECO is verified by the tests and runs below. The simulations of the
+netlist run on each ECO database, and the checks that must fail on a
+released database are run there once.
+
+=====================================================  ==================================================
+Test or run                                            Pass condition
+=====================================================  ==================================================
+proof of the patched RTL against the released RTL      equal with ``scan_mode`` and ``scan_en`` low
+locked testbench, coverage and mutants on the          as released
+patched RTL (also in CI)
+netlist shift with macro contents dumped before the    every macro word and read data register is the
+first load and after the last unload                   same; fails on the released database
+capture check, seeds 1 to 3, both simulator builds,    no macro filled again, no flop masked for a macro,
+against the patched RTL                                macro contents equal the RTL's after each capture;
+                                                       fails on the released database at seed 2
+sign-off and the own checks on both ECO levels         as released, with the frozen figures within the
+                                                       targets of section 12.4
+loop stage table and worst paths at SS                 before and after, on both grades, P0 and P1 first
+record check on both released levels                   their figures unchanged
+hand-off views, read-back and budget top               as released; chain and TAP descriptions
+                                                       regenerated where they change
+=====================================================  ==================================================
+
+12.7 Interface and integration notes
+------------------------------------
+
+The ports and registers are unchanged. ``doc/interface.rst`` gains the
+macro behaviour of section 12.2. In ``doc/integration.rst`` the shift
+section states that the macros are held while ``scan_en`` is high, and the
+capture section states what the macros and the flops behind them do:
+
+* The macro contents at the first capture are those that the test's set-up
+  left, because a load no longer writes them and captures never write them.
+  After a BIST run every word holds the last background of the March test,
+  so a pattern generator that models the macros as read-only memories knows
+  every word.
+* A flop that takes read data at a capture edge takes the word read at the
+  edge before, or the macro's held read data where no read was enabled.
+* The held read data at the launch edge of a pattern is the word read last
+  in the previous pattern, or in the set-up. A pattern generator that runs
+  patterns independently treats it as unknown, so flops that load read data
+  at the launch edge (a loaded read-pending state) are unknown in that
+  pattern unless the generator keeps the macros' read data across patterns.
+
+The capture check starts from random macro contents, written once before the
+first load, and compares every flop with the RTL's next state without
+refilling or masking.
