@@ -11,14 +11,30 @@ THREADS ?= 8
 GRADES       := 1067 1200
 GRADE        ?= 1067
 grade_suffix  = $(if $(filter-out 1067,$(GRADE)),_$(GRADE))
-LEVEL        := $(TOP)$(grade_suffix)
 export SPEED_GRADE := $(GRADE)
 
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is not one of $(GRADES))
 endif
 
-BUILD      ?= build/flow$(grade_suffix)
+# ECO levels: ECO=eco1 names the grade's level after ECO 1, which starts
+# from the released grade's final database in RELEASED_BUILD. Its RTL is the
+# released RTL with eco/ECO_rtl.patch applied, in build/ECO/rtl.
+ECOS       := eco1
+ECO        ?=
+eco_suffix  = $(if $(ECO),_$(ECO))
+LEVEL      := $(TOP)$(grade_suffix)$(eco_suffix)
+
+ifneq ($(filter-out $(ECOS),$(ECO)),)
+$(error ECO=$(ECO) is not one of $(ECOS))
+endif
+
+RELEASED_BUILD := build/flow$(grade_suffix)
+BUILD          ?= build/flow$(grade_suffix)$(eco_suffix)
+
+# The database that sign-off judges, and the hold cells in it
+FINAL_STAGE ?= $(if $(ECO),8_$(ECO),7_eco)
+HOLD_CELLS  ?= $(BUILD)/$(if $(ECO),8_$(ECO),4_cts).hold_cells
 
 # The simulations of the netlist run the core clock at the grade's period,
 # read from its constraints.
@@ -57,7 +73,9 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 # ------------------------------------------------------------------------------
 
 # rtl/models holds simulation models of the macros and is not synthesized.
-RTL_FILES := $(sort $(wildcard rtl/*.v))
+RELEASED_RTL_FILES := $(sort $(wildcard rtl/*.v))
+ECO_RTL_DIR        := build/$(or $(ECO),eco)/rtl
+RTL_FILES          := $(if $(ECO),$(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RELEASED_RTL_FILES)),$(RELEASED_RTL_FILES))
 SDC_FILES := $(sort $(filter-out constraints/grade_%.sdc,$(wildcard constraints/*.sdc)) \
                constraints/grade_$(GRADE).sdc) $(SIGNOFF_SDC_DIR)/sdc.tcl
 MODES     := func shift capture bist
@@ -222,8 +240,9 @@ $(PICTURES) &: $(PICTURE_DEF) flow/picture.tcl flow/settings.tcl
 PYTHON_EXE ?= python3
 
 .PHONY: doc-picture
-doc-picture: $(BUILD)/7_eco.odb flow/layout_picture.py
-	$(PYTHON_EXE) flow/layout_picture.py --def $(BUILD)/7_eco.def --platform $(PLATFORM_DIR) -o doc/layout$(grade_suffix).png
+doc-picture: $(BUILD)/$(FINAL_STAGE).odb flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py --def $(BUILD)/$(FINAL_STAGE).def --platform $(PLATFORM_DIR) \
+	    -o doc/layout$(grade_suffix)$(eco_suffix).png
 
 # Static drop at the workload, fed at the bumps over the M9 straps
 $(BUILD)/bumps_VDD.vsrc $(BUILD)/bumps_VSS.vsrc $(BUILD)/power_sources.toml &: \
@@ -284,8 +303,10 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 
 .PHONY: signoff release level-signoff level-release layout-reports
 .PHONY: level-layout level-check-signoff level-check-release level-post-signoff level-post-release
+LEVELS := $(GRADES) $(foreach eco,$(ECOS),$(addsuffix -$(eco),$(GRADES)))
+
 signoff release:
-	MAKE='$(MAKE)' scripts/run_levels.sh $@ $(GRADES)
+	MAKE='$(MAKE)' scripts/run_levels.sh $@ $(LEVELS)
 
 level-signoff level-release:
 	$(MAKE) level-layout
@@ -294,17 +315,27 @@ level-signoff level-release:
 
 level-layout:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
-	$(MAKE) finish gds eco
+	$(if $(ECO),$(MAKE) eco-rtl synth eco-layout eco-proof,$(MAKE) finish gds eco)
 
 level-check-signoff level-check-release:
-	$(MAKE) power-sources
+	$(MAKE) power-sources BUILD=$(RELEASED_BUILD) ECO=
 	git diff --exit-code signoff/delphinium_cdr.power.toml
 	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) -j $(THREADS) \
 	    $(if $(filter level-check-release,$@),--release,--record) --out $(SIGNOFF_OUT)
 
+# An ECO level's own checks hold the macros in shift and capture, and run
+# the capture check on three seeds against the patched RTL.
+ECO_CHECK_ENV = $(if $(ECO),START_BUILD=$(RELEASED_BUILD) SCAN_SHIFT_MACROS=hold CAPTURE_STRICT_MACROS=1 \
+                  CAPTURE_RTL_DIR=$(ECO_RTL_DIR) CAPTURE_SEEDS='1 2 3')
+
+.PHONY: own-checks
+own-checks:
+	BUILD=$(BUILD) FINAL=$(FINAL_STAGE) HOLD_LIST=$(HOLD_CELLS) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+	    $(ECO_CHECK_ENV) scripts/own_checks.sh
+
 level-post-signoff level-post-release:
 	status=0; \
-	BUILD=$(BUILD) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json scripts/own_checks.sh || status=1; \
+	$(MAKE) own-checks || status=1; \
 	$(MAKE) layout-reports PATH_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(if $(filter level-post-release,$@),$(MAKE) -j 3 views readback || status=1;) exit $$status
 
@@ -313,10 +344,10 @@ level-post-signoff level-post-release:
 LAYOUT_REPORTS = $(foreach corner,slow fast,$(REPORT_DIR)/scan_enable_$(corner).txt) \
                  $(REPORT_DIR)/stage_slack_func_slow.txt
 
-$(REPORT_DIR)/stage_slack_func_slow.txt: $(BUILD)/7_eco.odb flow/stage_slack.tcl flow/settings.tcl \
+$(REPORT_DIR)/stage_slack_func_slow.txt: $(BUILD)/$(FINAL_STAGE).odb flow/stage_slack.tcl flow/settings.tcl \
         flow/corners.tcl $(SDC_FILES)
 	rm -f $@
-	$(call timed,stage_slack,$(layout_env) IN_DB='$(BUILD)/7_eco.odb' MODE=func CORNER=slow REPORT_FILE='$@' \
+	$(call timed,stage_slack,$(layout_env) IN_DB='$(BUILD)/$(FINAL_STAGE).odb' MODE=func CORNER=slow REPORT_FILE='$@' \
 	    $(call pnr_run,flow/stage_slack.tcl,$(LOG_DIR)/stage_slack.log))
 	@test -s $@
 
@@ -334,10 +365,10 @@ LAYOUT_REPORTS += $(PATH_REPORTS)
 path-reports: $(PATH_REPORTS)
 
 define path_report
-$(REPORT_DIR)/paths_$(1)_$(2).txt: $(BUILD)/7_eco.odb flow/path_report.tcl flow/settings.tcl flow/corners.tcl \
+$(REPORT_DIR)/paths_$(1)_$(2).txt: $(BUILD)/$(FINAL_STAGE).odb flow/path_report.tcl flow/settings.tcl flow/corners.tcl \
         $(SDC_FILES) $(if $(PATH_SPEF_DIR),$(PATH_SPEF_DIR)/$(path_tag_$(2)).spef)
 	rm -f $$@
-	$$(call timed,paths_$(1)_$(2),$$(layout_env) IN_DB='$(BUILD)/7_eco.odb' MODE='$(1)' CORNER='$(2)' \
+	$$(call timed,paths_$(1)_$(2),$$(layout_env) IN_DB='$(BUILD)/$(FINAL_STAGE).odb' MODE='$(1)' CORNER='$(2)' \
 	    SPEF='$(if $(PATH_SPEF_DIR),$(PATH_SPEF_DIR)/$(path_tag_$(2)).spef)' REPORT_FILE='$$@' \
 	    $$(call pnr_run,flow/path_report.tcl,$(LOG_DIR)/paths_$(1)_$(2).log))
 	@test -s $$@
@@ -358,25 +389,25 @@ LAYOUT_REPORTS += $(REPORT_DIR)/hold_modes.txt
 hold-modes: $(REPORT_DIR)/hold_modes.txt
 
 define hold_mode_run
-$(HOLD_MODE_DIR)/hold_$(1)_$(2).tsv: $(BUILD)/7_eco.odb $(BUILD)/4_cts.hold_cells flow/hold_modes.tcl \
+$(HOLD_MODE_DIR)/hold_$(1)_$(2).tsv: $(BUILD)/$(FINAL_STAGE).odb $(HOLD_CELLS) flow/hold_modes.tcl \
         flow/settings.tcl flow/corners.tcl $(SDC_FILES) $(if $(PATH_SPEF_DIR),$(PATH_SPEF_DIR)/$(path_tag_$(2)).spef)
 	@test -n '$(PATH_SPEF_DIR)' || { echo "hold modes: PATH_SPEF_DIR names no folder of sign-off's parasitics"; exit 1; }
 	@mkdir -p $$(@D)
 	rm -f $$@
-	$$(call timed,hold_$(1)_$(2),$$(layout_env) IN_DB='$(BUILD)/7_eco.odb' MODE='$(1)' CORNER='$(2)' \
-	    SPEF='$(PATH_SPEF_DIR)/$(path_tag_$(2)).spef' HOLD_LIST='$(BUILD)/4_cts.hold_cells' RESULT='$$@' \
+	$$(call timed,hold_$(1)_$(2),$$(layout_env) IN_DB='$(BUILD)/$(FINAL_STAGE).odb' MODE='$(1)' CORNER='$(2)' \
+	    SPEF='$(PATH_SPEF_DIR)/$(path_tag_$(2)).spef' HOLD_LIST='$(HOLD_CELLS)' RESULT='$$@' \
 	    $$(call pnr_run,flow/hold_modes.tcl,$(LOG_DIR)/hold_$(1)_$(2).log))
 	@test -s $$@
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(PATH_CORNERS),$(eval $(call hold_mode_run,$(mode),$(corner)))))
 
-$(REPORT_DIR)/hold_modes.txt: $(HOLD_MODE_RUNS) $(BUILD)/7_eco.def scripts/check_hold_buffers.py
+$(REPORT_DIR)/hold_modes.txt: $(HOLD_MODE_RUNS) $(BUILD)/$(FINAL_STAGE).def scripts/check_hold_buffers.py
 	rm -f $@
 	@for mode in $(MODES); do \
 	  cat $(foreach corner,$(PATH_CORNERS),$(HOLD_MODE_DIR)/hold_$${mode}_$(corner).tsv) \
 	    | awk -F '\t' '!/^#/ && $$5 == 1 { print $$1 }' | sort -u > $(HOLD_MODE_DIR)/hold_$$mode.txt; \
 	done
-	python3 scripts/check_hold_buffers.py $(BUILD)/7_eco.def --hold-list $(BUILD)/4_cts.hold_cells \
+	python3 scripts/check_hold_buffers.py $(BUILD)/$(FINAL_STAGE).def --hold-list $(HOLD_CELLS) \
 	    --mode-dir $(HOLD_MODE_DIR) --modes '$(MODES)' > $@.new; status=$$?; cat $@.new; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else exit $$status; fi
 
@@ -389,7 +420,6 @@ layout-reports: $(LAYOUT_REPORTS)
 
 # Bumps, pins and clock latency of the final layout, for doc/integration.rst.
 # RUN names the run in the captions: make integration-tables RUN=r10
-FINAL_STAGE     ?= 7_eco
 LATENCY_CORNERS ?= slow typical fast
 LATENCY_FILES    = $(foreach corner,$(LATENCY_CORNERS),$(REPORT_DIR)/clock_latency_$(corner).txt)
 
@@ -434,10 +464,10 @@ test-notes: $(BUILD)/$(FINAL_STAGE).v scripts/test_notes.py scripts/bist_netlist
 	python3 scripts/test_notes.py --netlist $(BUILD)/$(FINAL_STAGE).v --work $(NOTES_DIR) \
 	    --run '$(RUN)' -o doc/integration_test_tables.rst
 
-$(REPORT_DIR)/scan_enable_%.txt: $(BUILD)/7_eco.odb flow/scan_enable_report.tcl flow/settings.tcl \
+$(REPORT_DIR)/scan_enable_%.txt: $(BUILD)/$(FINAL_STAGE).odb flow/scan_enable_report.tcl flow/settings.tcl \
         flow/corners.tcl $(SDC_FILES)
 	rm -f $@
-	$(call timed,scan_enable_$*,$(layout_env) IN_DB='$(BUILD)/7_eco.odb' CORNER='$*' REPORT_FILE='$@' \
+	$(call timed,scan_enable_$*,$(layout_env) IN_DB='$(BUILD)/$(FINAL_STAGE).odb' CORNER='$*' REPORT_FILE='$@' \
 	    $(call pnr_run,flow/scan_enable_report.tcl,$(LOG_DIR)/scan_enable_$*.log))
 	@test -s $@
 
@@ -451,7 +481,7 @@ $(REPORT_DIR)/scan_enable_%.txt: $(BUILD)/7_eco.odb flow/scan_enable_report.tcl 
 # default. Each view kind has a session of its own, and each corner's model
 # too, since several corners loaded at once give the fast model the slow
 # clock-to-output.
-VIEW_DB    ?= 7_eco
+VIEW_DB    ?= $(FINAL_STAGE)
 VIEW_DEF    = $(BUILD)/$(VIEW_DB).def
 VIEW_LIBS   = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 VIEW_SPEFS  = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
@@ -475,9 +505,7 @@ openroad_run = openroad -no_init -no_splash -exit -threads $(THREADS) -log $(2) 
 # intermediate files.
 .PRECIOUS: $(STAMP_DIR)/views_model_%.sha256
 
-$(BUILD)/7_eco.def: $(BUILD)/7_eco.odb
-	@test -s $@
-$(BUILD)/7_eco.gds: $(BUILD)/7_eco.odb
+$(BUILD)/$(FINAL_STAGE).def $(BUILD)/$(FINAL_STAGE).gds $(BUILD)/$(FINAL_STAGE).v: $(BUILD)/$(FINAL_STAGE).odb
 	@test -s $@
 
 $(STAMP_DIR)/views_abstract.sha256: $(VIEW_INPUTS) FORCE
@@ -648,6 +676,85 @@ $(BUILD)/7_eco.odb: $(STAMP_DIR)/eco.sha256
 	@test -s $@
 
 # ------------------------------------------------------------------------------
+# ECO levels
+# ------------------------------------------------------------------------------
+
+# The patched copy of the released RTL. Both grades share it.
+.PHONY: eco-rtl eco-layout eco-proof
+eco-rtl: $(RTL_FILES)
+
+ifneq ($(ECO),)
+$(ECO_RTL_DIR)/patch.sha256: $(RELEASED_RTL_FILES) eco/$(ECO)_rtl.patch FORCE
+	$(call stamp,$^,$(ECO) rtl)
+
+$(RTL_FILES) &: $(ECO_RTL_DIR)/patch.sha256
+	rm -f $(ECO_RTL_DIR)/*.v
+	cp $(RELEASED_RTL_FILES) $(ECO_RTL_DIR)/
+	cd $(ECO_RTL_DIR) && patch -p2 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/$(ECO)_rtl.patch
+	touch $(RTL_FILES)
+
+# The ECO round on the released grade's final database: the edits of
+# eco/ECO_*.tcl, new cells in free sites, the touched nets routed again.
+ECO_START    := $(RELEASED_BUILD)/7_eco.odb
+ECO_EDITS    := $(wildcard eco/$(ECO)_*.tcl)
+ECO_DATABASE := $(BUILD)/$(FINAL_STAGE).odb
+
+eco-layout: $(ECO_DATABASE)
+
+# Three sessions: the edits and placement, which write the DEF with the
+# touched nets unrouted; the routing of those nets alone, with every other
+# net held; and, after the splice, the checks and the database.
+ECO_BASE := $(BUILD)/$(FINAL_STAGE)
+
+$(STAMP_DIR)/$(ECO).sha256: $(ECO_START) $(RELEASED_BUILD)/4_cts.hold_cells flow/eco_function.tcl \
+        flow/eco_route_nets.tcl flow/splice_nets.py flow/eco_finish.tcl flow/settings.tcl flow/corners.tcl \
+        $(ECO_EDITS) $(SDC_FILES) tools/tools.mk FORCE
+	$(call stamp,$^,$(ECO) $(LAYOUT_SETTINGS))
+
+$(ECO_DATABASE): $(STAMP_DIR)/$(ECO).sha256
+	rm -f $@ $(ECO_BASE).def $(ECO_BASE)_placed.def $(ECO_BASE)_routed_nets.def
+	$(call timed,$(ECO),$(layout_env) IN_DB='$(ECO_START)' OUT_DB='$@' ECO_TCL='$(ECO_EDITS)' \
+	    HOLD_LIST='$(RELEASED_BUILD)/4_cts.hold_cells' \
+	    $(call pnr_run,flow/eco_function.tcl,$(LOG_DIR)/$(ECO).log))
+	$(call timed,$(ECO)_route,$(layout_env) ECO_DEF_IN='$(ECO_BASE)_placed.def' \
+	    ECO_NETS='$(REPORT_DIR)/$(FINAL_STAGE)_nets.txt' ECO_DEF_OUT='$(ECO_BASE)_routed_nets.def' \
+	    ECO_DRC_REPORT='$(REPORT_DIR)/$(FINAL_STAGE)_route_drc.rpt' \
+	    $(call pnr_run,flow/eco_route_nets.tcl,$(LOG_DIR)/$(ECO)_route.log))
+	python3 flow/splice_nets.py --base $(ECO_BASE)_placed.def --routed $(ECO_BASE)_routed_nets.def \
+	    --nets $(REPORT_DIR)/$(FINAL_STAGE)_nets.txt -o $(ECO_BASE).def
+	$(call timed,$(ECO)_finish,$(layout_env) IN_DEF='$(ECO_BASE).def' OUT_DB='$@' \
+	    $(call pnr_run,flow/eco_finish.tcl,$(LOG_DIR)/$(ECO)_finish.log))
+	@test -s $@
+$(HOLD_CELLS): $(ECO_DATABASE)
+	@test -s $@
+
+# The patched RTL's netlist against the patched RTL (make equiv), and against
+# the released RTL with scan_mode and scan_en low. The checker takes only a
+# gate netlist as the candidate, so the two proofs together give the patched
+# RTL equal to the released RTL with both inputs low. The second proof reads
+# the released RTL in place of the patched copy.
+ECO_PROOF_DIR       ?= $(BUILD)/eco_proof
+ECO_PROOF_CONSTANTS ?= scan_en=0 scan_mode=0
+
+$(ECO_PROOF_DIR)/passed: EQUIV_DIR := $(ECO_PROOF_DIR)
+$(ECO_PROOF_DIR)/passed: EQUIV_CONSTANTS := $(ECO_PROOF_CONSTANTS)
+
+$(STAMP_DIR)/$(notdir $(ECO_PROOF_DIR)).sha256: $(SYNTH_NETLIST) $(RELEASED_RTL_FILES) $(RTL_FILES) $(EQUIV_JOB) \
+        tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS) FORCE
+	$(call stamp,$^,$(TOP) released RTL $(EQUIV_CLOCKS) $(ECO_PROOF_CONSTANTS) $(EQUIV_SCAN_PORTS) $(TOOL_VERSIONS))
+
+$(ECO_PROOF_DIR)/passed: $(STAMP_DIR)/$(notdir $(ECO_PROOF_DIR)).sha256
+	@mkdir -p $(EQUIV_DIR)/in $(LOG_DIR)
+	rm -f $@
+	$(subst $(RTL_FILES),$(RELEASED_RTL_FILES),$(EQUIV_REFERENCE)) > $(LOG_DIR)/eco_proof_reference.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/eco_proof_reference.log; exit 1; }
+	$(EQUIV_RUN) > $(LOG_DIR)/eco_proof.log 2>&1 || { tail -20 $(LOG_DIR)/eco_proof.log; exit 1; }
+	cp $< $@
+
+eco-proof: $(BUILD)/equiv/passed $(ECO_PROOF_DIR)/passed
+endif
+
+# ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 
@@ -659,10 +766,12 @@ EQUIV_DIR     ?= $(BUILD)/equiv
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/passed
 
-$(STAMP_DIR)/equiv.sha256: $(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS) FORCE
+EQUIV_STAMP = $(STAMP_DIR)/$(notdir $(EQUIV_DIR)).sha256
+
+$(EQUIV_STAMP): $(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS) FORCE
 	$(call stamp,$^,$(TOP) $(EQUIV_CLOCKS) $(EQUIV_CONSTANTS) $(EQUIV_SCAN_PORTS) $(EQUIV_WALL_S) $(TOOL_VERSIONS))
 
-$(EQUIV_DIR)/passed: $(STAMP_DIR)/equiv.sha256
+$(EQUIV_DIR)/passed: $(EQUIV_STAMP)
 	@mkdir -p $(EQUIV_DIR)/in $(LOG_DIR)
 	rm -f $@
 	$(EQUIV_REFERENCE) > $(LOG_DIR)/equiv_reference.log 2>&1 || { tail -20 $(LOG_DIR)/equiv_reference.log; exit 1; }
@@ -697,6 +806,14 @@ bench: $(BENCH_FILELIST)
 # period, which is that of constraints/grade_1200.sdc.
 design_1200.json: design.json scripts/grade_design.py
 	python3 scripts/grade_design.py --design design.json --clock core_clk --period-ns 0.8333 -o $@
+
+# An ECO level's description names the patched RTL in build/ECO/rtl.
+design_eco1.json: design.json scripts/grade_design.py
+	python3 scripts/grade_design.py --design design.json --clock core_clk --period-ns 0.9375 \
+	    --rtl-dir build/eco1/rtl -o $@
+design_1200_eco1.json: design.json scripts/grade_design.py
+	python3 scripts/grade_design.py --design design.json --clock core_clk --period-ns 0.8333 \
+	    --rtl-dir build/eco1/rtl -o $@
 
 # ------------------------------------------------------------------------------
 # Housekeeping

@@ -62,6 +62,12 @@ step signoff-function verdict "$LOG_DIR/signoff-function.out" \
     signoff run "$CONFIG" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j 4 \
     --out "$SIGNOFF_OUT/ci_function"
 
+# The ECO 1 level's patched copy of the RTL: lock, design and bench
+step eco1-rtl        make eco-rtl ECO=eco1
+step eco1-function   verdict "$LOG_DIR/eco1-function.out" \
+    signoff run signoff/delphinium_cdr_eco1.toml --only lock,design,bench -j 4 \
+    --out "$SIGNOFF_OUT/ci_eco1_function"
+
 # ------------------------------------------------------------------------------
 # Flow through placement, equivalence, early sign-off, floorplan and scan rules
 # ------------------------------------------------------------------------------

@@ -12,6 +12,9 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/flow}
 FINAL=${FINAL:-7_eco}
+START_BUILD=${START_BUILD:-$BUILD}
+HOLD_LIST=${HOLD_LIST:-$BUILD/4_cts.hold_cells}
+CAPTURE_SEEDS=${CAPTURE_SEEDS:-${CAPTURE_SEED:-1}}
 REPORT=${SIGNOFF_REPORT:-build/signoff/delphinium_cdr/report.json}
 LOG_DIR=$BUILD/logs/own
 export CHECK_DIR=$BUILD/checks
@@ -38,12 +41,14 @@ step() {
 # Floorplan, chains and cells
 # ------------------------------------------------------------------------------
 
-step floorplan   python3 scripts/check_floorplan.py --floorplan "$BUILD/2_pdn.def" \
-                     --placed "$BUILD/3_place.def" --settings flow/settings.tcl
+# An ECO level keeps its released grade's floorplan and placement, which
+# START_BUILD holds.
+step floorplan   python3 scripts/check_floorplan.py --floorplan "$START_BUILD/2_pdn.def" \
+                     --placed "$START_BUILD/3_place.def" --settings flow/settings.tcl
 step chains      python3 scripts/scan_chains.py "$BUILD/$FINAL.def" -o "$BUILD/reports/scan_chains.txt"
 step scan        python3 scripts/check_scan.py "$BUILD/$FINAL.def" --chains "$BUILD/reports/scan_chains.txt"
 step slvt        python3 scripts/check_slvt.py "$BUILD/$FINAL.def"
-step hold        python3 scripts/check_hold_buffers.py "$BUILD/$FINAL.def" --hold-list "$BUILD/4_cts.hold_cells"
+step hold        python3 scripts/check_hold_buffers.py "$BUILD/$FINAL.def" --hold-list "$HOLD_LIST"
 
 # ------------------------------------------------------------------------------
 # Simulations of the final netlist
@@ -52,7 +57,12 @@ step hold        python3 scripts/check_hold_buffers.py "$BUILD/$FINAL.def" --hol
 step shift       env VERILATOR="${SCAN_SIM_VERILATE:-verilator}" scripts/scan_shift_sim \
                      --netlist "$BUILD/$FINAL.v" --chains "$BUILD/reports/scan_chains.txt" \
                      --work "$CHECK_DIR/scan_sim"
-step capture     scripts/capture_sim --netlist "$BUILD/$FINAL.v" --chains "$BUILD/reports/scan_chains.txt"
+for seed in $CAPTURE_SEEDS; do
+    name=capture
+    [ "$CAPTURE_SEEDS" = "$seed" ] || name=capture$seed
+    step "$name" scripts/capture_sim --netlist "$BUILD/$FINAL.v" --chains "$BUILD/reports/scan_chains.txt" \
+                     --seed "$seed" --work "$CHECK_DIR/capture/seed$seed"
+done
 step fourstate   scripts/fourstate_sim.sh netlist "$BUILD/$FINAL.v"
 step bist        scripts/bist_netlist_sim.sh netlist "$BUILD/$FINAL.v"
 

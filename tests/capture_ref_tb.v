@@ -25,6 +25,8 @@ reg                  captured    [0:FLOPS-1];
 reg [8*512-1:0]      file_name;
 integer              patterns;
 integer              captured_file;
+integer              after_file;
+integer              strict;
 
 `include "capture_reference.vh"
 
@@ -35,8 +37,23 @@ initial begin
     $readmemh(file_name, input_words, 0, patterns);
     if (!$value$plusargs("loaded=%s", file_name)) $fatal(1, "capture_ref_tb: +loaded=FILE missing");
     $readmemb(file_name, loaded_bits, 0, patterns * FLOPS - 1);
-    if (!$value$plusargs("macros=%s", file_name)) $fatal(1, "capture_ref_tb: +macros=FILE missing");
-    $readmemh(file_name, macro_words, 0, patterns * MACRO_LINES - 1);
+
+    // Strict macros: one fill before the first pattern, and the contents
+    // written after each capture. Otherwise the netlist's contents are
+    // copied in at each capture.
+    strict = $test$plusargs("strict_macros") ? 1 : 0;
+    after_file = 0;
+    if (strict) begin
+        if (!$value$plusargs("macro_fill=%s", file_name)) $fatal(1, "capture_ref_tb: +macro_fill=FILE missing");
+        $readmemh(file_name, macro_words, 0, MACRO_LINES - 1);
+        if (!$value$plusargs("macros_after=%s", file_name)) $fatal(1, "capture_ref_tb: +macros_after=FILE missing");
+        after_file = $fopen(file_name, "w");
+        if (after_file == 0) $fatal(1, "capture_ref_tb: cannot open the output file");
+    end else begin
+        if (!$value$plusargs("macros=%s", file_name)) $fatal(1, "capture_ref_tb: +macros=FILE missing");
+        $readmemh(file_name, macro_words, 0, patterns * MACRO_LINES - 1);
+    end
+
     if (!$value$plusargs("captured=%s", file_name)) $fatal(1, "capture_ref_tb: +captured=FILE missing");
     captured_file = $fopen(file_name, "w");
     if (captured_file == 0) $fatal(1, "capture_ref_tb: cannot open the output file");
@@ -56,6 +73,7 @@ integer unknown;
 
 initial begin
     #(1.0);
+    if (strict) copy_macros(0);
     next_cycle;
 
     for (pattern = 0; pattern < patterns; pattern = pattern + 1) begin
@@ -66,7 +84,7 @@ initial begin
         wait_offset(0.5);
         apply_inputs(input_words[pattern]);
         deposit_state(pattern * FLOPS);
-        copy_macros(pattern * MACRO_LINES);
+        if (!strict) copy_macros(pattern * MACRO_LINES);
         wait_offset(1.0);
         scan_en = 1'b0;
         next_cycle;
@@ -82,10 +100,12 @@ initial begin
         end
         $fwrite(captured_file, "\n");
         $display("capture_ref_tb: pattern %0d kind %0d, %0d registers unknown", pattern, kind, unknown);
+        if (strict) dump_macros(after_file);
         next_cycle;
     end
 
     $fclose(captured_file);
+    if (strict) $fclose(after_file);
     $display("capture_ref_tb: %0d patterns, %0d tester rule errors", patterns, rule_errors);
     if (rule_errors != 0) $fatal(1, "capture_ref_tb: scan_en changed in a tester cycle with a clock edge");
     $finish;

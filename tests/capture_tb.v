@@ -28,6 +28,8 @@ integer              flip;
 integer              unload_file;
 integer              macro_file;
 integer              state_file;
+integer              after_file;
+integer              strict;
 
 `include "capture_netlist.vh"
 
@@ -54,6 +56,16 @@ initial begin
     end
     if (!$value$plusargs("plant_scan_en=%d", plant)) plant = -1;
     if (!$value$plusargs("flip_unload=%d", flip)) flip = -1;
+
+    // Strict macros: no refill, and the contents are also written after
+    // each capture and after the last unload.
+    strict = $test$plusargs("strict_macros") ? 1 : 0;
+    after_file = 0;
+    if (strict) begin
+        if (!$value$plusargs("macros_after=%s", file_name)) $fatal(1, "capture_tb: +macros_after=FILE missing");
+        after_file = $fopen(file_name, "w");
+        if (after_file == 0) $fatal(1, "capture_tb: cannot open the output files");
+    end
 end
 
 // ============================================================================
@@ -117,9 +129,10 @@ initial begin
             // scan_en falls in a cycle without a clock edge, after the
             // macro contents are written out for the reference.
             // The first load shifts through unknown flops, which can write
-            // unknown words into the macros; those words are filled again.
+            // unknown words into the macros; those words are filled again,
+            // but not with strict macros, where they fail the check.
             wait_offset(0.5);
-            if (load == 0) begin
+            if (load == 0 && !strict) begin
                 refill_unknown(refilled);
                 $display("capture_tb: %0d macro words unknown after the first load, filled again", refilled);
             end
@@ -147,12 +160,19 @@ initial begin
             // Macros whose read data was undefined at the capture or became
             // so during it
             $fwrite(state_file, "%0d %h\n", load, macro_touched);
+            if (strict) dump_macros(after_file);
+        end else if (strict) begin
+            dump_macros(macro_file);
         end
     end
 
     $fclose(unload_file);
     $fclose(macro_file);
     $fclose(state_file);
+    if (strict) begin
+        $fclose(after_file);
+        $display("capture_tb: %0d macro accesses with an unknown enable or address", unknown_accesses);
+    end
     $display("capture_tb: %0d macro reads met a write of the same word", collisions);
     $display("capture_tb: %0d patterns captured and unloaded, %0d shift cycles a load, %0d tester rule errors",
              patterns, shift_cycles, rule_errors);

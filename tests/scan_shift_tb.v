@@ -96,6 +96,33 @@ module scan_shift_tb;
         .scan_out        (scan_out)
     );
 
+`ifdef MACROS_HOLD
+    // ------------------------------------------------------------------------
+    // Macro contents
+    // ------------------------------------------------------------------------
+
+    // Every word and read data register is filled before the first shift
+    // edge and must hold through the load and unload. The generated include
+    // holds the fill and check tasks for the netlist's macros.
+    localparam MACRO_LINES = 12 * 129;
+
+    reg [63:0]      macro_fill [0:MACRO_LINES-1];
+    reg [8*256-1:0] fill_file;
+    integer         macro_compared;
+    integer         macro_changed;
+
+`include "scan_shift_macros.vh"
+
+    initial begin
+        if (!$value$plusargs("macro_fill=%s", fill_file)) begin
+            $fatal(1, "scan_shift_tb: +macro_fill=FILE missing");
+        end
+        $readmemh(fill_file, macro_fill);
+        #0.5;
+        fill_macros;
+    end
+`endif
+
     // ------------------------------------------------------------------------
     // Pattern
     // ------------------------------------------------------------------------
@@ -169,6 +196,13 @@ module scan_shift_tb;
             end
         end
         $display("%0d passed, %0d failed", passed, failed);
+`ifdef MACROS_HOLD
+        check_macros;
+        $display("macros held: %0d lines compared, %0d changed", macro_compared, macro_changed);
+        if (macro_changed != 0) begin
+            $fatal(1, "scan_shift_tb: %0d macro lines changed in shift", macro_changed);
+        end
+`endif
         if (failed != 0) begin
             $fatal(1, "scan_shift_tb: %0d chains failed", failed);
         end
