@@ -168,4 +168,19 @@ G5   passed: own ``slvt`` check on r14, 2.71%
 G6   passed: in r13 the flow read +29.0 ps of setup after the ECO and
      sign-off +30.6 ps
 G7   done: specification, section 11.6
+E1   open: listed as a weakness; the integration notes (section 7.4) give
+     the rule for a pattern generator
+E2   passed: r17 strict capture, seeds 1 to 3, 0 mismatches in flops and
+     macro words on the released grade's ECO level; fails on a released
+     database at seed 2
+E3   done: r17 stage tables, P0 78.9 ps and 35.8 ps after the ECO; sign-off
+     setup +58.0 ps and +30.8 ps
+E4   passed: r17 shift check with the macros held, strict capture, and the
+     proof with ``scan_mode`` free failing on the twelve write enables
+E5   passed: r17 sign-off ``frozen`` and ``goals`` at both ECO levels, 65
+     nets rerouted
+E6   passed: r17 sign-off ``slack`` and ``constrained`` at both ECO levels
+E7   done: specification, section 12.6; runs r17 and r18
+E8   passed: no hold cell added; r17 sign-off hold +5.4 ps and +5.3 ps at
+     FF in every mode
 ===  ==========================================================================

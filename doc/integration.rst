@@ -463,12 +463,20 @@ before the falling-edge flop samples it, so its captured value is always
 lost. The masked flops were found by tracing the netlist from each flop's D
 pin and from the enables of its clock gates back to flops of another clock.
 
-Shifting can make a register file read and write one word at one edge,
-because the macro enables are not blocked in ``scan_mode``. The macro model
-reports the collision, and the check masks the flops that the macro feeds
-in that pattern (129 flops in one pattern of seed 2). A pattern generator
-should constrain the loaded states of the bank controls or mask the same
-flops.
+In the released levels shifting can make a register file read and write
+one word at one edge, because their macro enables are live in
+``scan_mode``. The macro model reports the collision, and the check masks
+the flops that the macro feeds in that pattern (129 flops in one pattern of
+seed 2).
+
+On the ECO 1 levels the check runs strict (``--strict-macros``): the macros
+are filled with random words once, before the first load, and never again,
+no flop is masked for a macro, a collision or an unknown macro access fails,
+and after every load and capture all 1,548 macro words and read data
+registers must equal the RTL's, which starts from the same fill. On the
+released grade's ECO level in run r17 seeds 1 to 3 passed in both builds
+with 0 mismatches. The same strict run on a released database fails at
+seed 2.
 
 8. TAP and memory BIST
 ======================
