@@ -35,6 +35,10 @@ r16  release       44,234 cells  +57.9     0         +5.5       0         0     
 r16  release       44,654 cells  +30.6     0         +5.1       0         0        7,653            r15_r16_release_1_1.rst
 r17  ECO sign-off  44,116 cells  +58.0     0         +5.4       0         0        7,654            r17_eco1.rst
 r17  ECO sign-off  44,605 cells  +30.8     0         +5.3       0         0        7,657            r17_eco1.rst
+r18  release       44,234 cells  +57.9     0         +5.5       0         0        7,651            r18_release_1_2.rst
+r18  release       44,654 cells  +30.6     0         +5.1       0         0        7,653            r18_release_1_2.rst
+r18  release       44,116 cells  +57.9     0         +5.4       0         0        7,655            r18_release_1_2.rst
+r18  release       44,605 cells  +30.8     0         +5.3       0         0        7,657            r18_release_1_2.rst
 ===  ============  ============  ========  ========  =========  ========  =======  ===============  =======================
 
 Setup and hold of r01 and r02 are the router's own figures after the repair
@@ -68,3 +72,7 @@ r17 is ECO 1 on both released levels (``delphinium_cdr_eco1`` and
 ``delphinium_cdr_1200_eco1``, in that order), from r16's final databases,
 with the steps run by hand; its netlist column counts the patched RTL's
 synthesis, and the ECO's layout adds 36 cells to the released one.
+r18 is release 1.2, one ``make release`` call from a clean clone of d27ee7a
+that built and released the four levels in the order of the rows: the
+released grade, the 1.2 GHz grade and their ECO 1 levels, with the same
+final DEFs as r16 and r17.
