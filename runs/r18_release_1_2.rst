@@ -15,7 +15,7 @@ database, and ran the sign-off command under the release bars on
 ``delphinium_cdr_1200_eco1``, one at a time, with each level's own checks,
 layout reports, hand-off views and read-back beside the next sign-off. The
 call started at 00:43 UTC and its last step, the read-back of
-``delphinium_cdr_1200_eco1``, ended at about 04:17.
+``delphinium_cdr_1200_eco1``, ended at 04:16 with exit 0.
 
 Layouts
 =======
