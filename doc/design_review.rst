@@ -120,6 +120,61 @@ E8   The allowance of 24 hold cells has no basis          low       Set from the
                                                                     the worst new path kept 28.8 ps, so no hold cell    ``cells_added`` of 36
 ===  ===================================================  ========  ==================================================  ==========================================
 
+The plan of the compact outline (specification, section 13) was reviewed
+once, before the flow changed, by a reviewer who had no part in it and read
+only the requirements, the specification and the change request. Its
+findings are C1 to C13; none was high. The reviewer recomputed the outline
+solve and rounding, the utilization, tile, gap and band figures, the pin
+spacings, the bump grid and nearest-bump distances, the power density and
+the routing-demand scaling, and found them right. Section 13 was revised
+for every finding before the first compact layout.
+
+===  ===================================================  ========  ==================================================  ==========================================
+No.  Failing case                                         Severity  Fix                                                 Cover
+===  ===================================================  ========  ==================================================  ==========================================
+C1   The free rows are 67.6% full before repair against   medium    Region budget in section 13.3; the placement        placed density map and the placer's
+     47.1% released, but the plan kept the released                 density set per outline in flow/outlines.tcl, 0.75  utilization in the first run record
+     placement density of 0.62, below the start                     for the compact level
+C2   The ingress registers (about 1,450 um2 with scan     medium    Budget by region in section 13.3, with the ingress  cell area by region after placement, read
+     growth) do not fit in the 997 um2 of rows above the            spill into the gaps; the band moves down if a gap   with the channel congestion map
+     band, and the gaps had no budget                               reads over 85%
+C3   The gap rows were quoted at 9.7 um beside a trial    low       Section 13.3 derives the rows at the released       floorplan check: the shortest row on every
+     of 8.8 um, and the 14 um argument gave a figure                21.66 um column (9.7 to 10.0 um) and states the     attempt, failing under 8 um
+     without its keep-outs                                          trial's 30 um column and the tile minimum of 66.67
+                                                                    um
+C4   The new gap-row tap rule was judged only at the      medium    CI places each level and runs sign-off's early      CI early checks of the 1.2 GHz grade, both
+     whole sign-off, since CI's early check ran on a                check on the placed DEF, taps judged                ECO levels and the compact level
+     netlist with no taps
+C5   P5, the stage with the least margin (49.9 ps), was   medium    Section 13.7 lists P5 first and states P0's risk    stage table at placement and after
+     left out of the stages expected to tighten, and the            as the denser rows; citations corrected             routing, P5, P6 and P0 first
+     P0 reason was reversed
+C6   The 63.72 um die is too short for two rows of 16 um  medium    Section 13.5 states the overhang; feed points are   floorplan check of the power sources
+     pads on a 50 um pitch; both overhang the die by                clipped to the M9 straps by the generator; the      against the grid; the level's integration
+     1.14 um                                                        level's integration tables give the bump            tables
+                                                                    coordinates
+C7   The drop estimate assumed a split of the released    medium    The flow's estimate is calibrated on r18's placed   make ir on r18 beside sign-off; sign-off
+     drop that the released drop maps do not support,               database against sign-off's 2.16%; sign-off's own   ir on the compact runs
+     and the placement trigger was not calibrated                   analysis runs on the first compact layout that
+                                                                    routes
+C8   The planned drop fix (tighter M5 or M7 straps)       medium    Grid changes are one attempt, judged at global      before-and-after table of M5 and M7 usage,
+     takes the signal tracks that the plan calls                    route with congestion; M8 and M9 widths and feed    overflow and drop for any grid change
+     critical                                                       vias come first
+C9   The routing demand per tile was not given, and       medium    Section 13.6 places r18's tightest tile, scales it  congestion map and the ten tightest tiles
+     r18's 107% tile scaled to about 122%, or 147% in a             by region, and sets no overflow at global route as  of each global route against r18's
+     channel                                                        the bar
+C10  Nothing checked that the released levels stay        medium    Section 13.10 holds the released floorplan and      released floorplans rebuilt with the new
+     unchanged after the scripts are reworked                       final DEFs to r18's, byte for byte                  scripts; the final DEFs of the release run
+C11  The compact floorplan check left out the routing     low       The check also holds the outline's die, the M8 and  floorplan check on the compact DEFs, seen
+     and supply layers, the bump pitch and keep-outs,               M9 straps and the feed points on a 50 um bump       to fail on a moved bump and on the
+     and the SLVT share                                             pitch; SLVT, chains and hold buffers are own        released outline
+                                                                    checks
+C12  The departure from the requirements' 54% was not     low       Section 13.1 names the release 1.3 change and the   floorplan check with each outline's bars
+     tied to the change that authorises it                          locked compact limits, and keeps 54% for the
+                                                                    released levels
+C13  Small figure and citation errors (63.93, the column  low       Corrected in section 13                             none beyond reading the revised section
+     width, 1.74 um, P0's section)
+===  ===================================================  ========  ==================================================  ==========================================
+
 2. Status of the covers
 =======================
 

@@ -977,3 +977,288 @@ capture section states what the macros and the flops behind them do:
 The capture check starts from random macro contents, written once before the
 first load, and compares every flop with the RTL's next state without
 refilling or masking.
+
+13. Compact outline: ``delphinium_cdr_compact``
+===============================================
+
+13.1 Scope
+----------
+
+The chip's floorplan asks for area back from the 1.0667 GHz block. The
+compact level is a new implementation of the shipping function, not an ECO:
+the released RTL with ``eco/eco1_rtl.patch`` applied, as release 1.2 ships,
+laid out from synthesis to GDS in its own outline. Its clocks, modes,
+constraints (port budgets, uncertainty, OCV), Vt set, grid layers and flow
+settings are those of ``delphinium_cdr``, except the settings that follow
+from the outline (section 13.9). Its limits equal the released level's but
+for the outline, whose die is at most 16,400 um2.
+
+The 70% starting utilization and the 16,400 um2 ceiling come from the
+release 1.3 change request and the level's locked limits
+(``signoff/delphinium_cdr_compact.limits.toml``). They hold for this level
+only: the requirements' 54% and section 9.1 still govern the four released
+levels, whose databases do not change.
+
+13.2 Outline
+------------
+
+The outline keeps the rule of section 9.1 (a 4:1 strip, core 1.08 um inside
+the die, rows of 0.27 um and sites of 0.054 um) at 70% starting utilization.
+The fixed area is that of the patched netlist, synthesized for the grade.
+
+==================================  ========================================
+Figure                              Value
+==================================  ========================================
+Cell area at synthesis              6,450.2 um2
+Growth to scan flops                732.9 um2 (10,061 flops)
+Macro area                          3,691.8 um2 (12 macros)
+Taps (estimate of the floorplan)    86.4 um2
+Fixed area                          10,961.3 um2
+Core at exactly 70%                 15,659 um2, die height 63.92 um solved
+Core                                252.72 x 61.56 um, 15,557 um2
+                                    (228 rows of 4,680 sites)
+Die                                 254.88 x 63.72 um, 16,241 um2
+Aspect                              4.00
+Utilization at the floorplan        70.46%
+==================================  ========================================
+
+The solved height (228.75 rows of core) is rounded down to whole rows, and
+the width then to four times the die height, so that utilization does not
+fall under 70%. The floorplan check holds it between 70% and 71%. The die is
+77.0% of the released die.
+
+13.3 Tiles and macro band
+-------------------------
+
+The arrangement of section 9.2 stays: control column at the west end, then
+four lane tiles with the macros in a band whose top lies 20 rows below the
+north core edge, even lanes coefficient RAM, logic column, even bank,
+channel, odd bank, and odd lanes mirrored. What changes is the width of the
+gaps and the depth below the band.
+
+==================================  =================  =================
+Figure                              Released           Compact
+==================================  =================  =================
+Control column                      21.66 um           21.66 um
+Tile                                66.67 um           57.77 um
+Macros across a tile                33.44 um           33.44 um
+Each gap (column, channel)          about 16.6 um      about 12.2 um
+Rows in a gap, after keep-outs      about 14.2 um      about 9.7 to
+and the pin-edge snap                                  10.0 um
+Band (banks)                        y 32.5 to 66.1     y 23.6 to 57.2
+Depth below the band                about 30.4 um      about 21.5 um
+Cell rows below the band, a tile    about 2,030 um2    about 1,240 um2
+==================================  =================  =================
+
+Section 9.2 asks for rows of at least 14 um in each gap, so that every row
+has taps. That rule cannot hold here. With its keep-outs and the pin-edge
+snap, a tile with two 14 um gap rows needs 66.67 um (the tile minimum of
+``flow/floorplan.tcl``), and four need 266.7 um, more than the 252.7 um
+core even before the control column. The tap step puts the kit's tap cell at
+both ends of every row segment, so a short gap row keeps its taps. A trial
+floorplan of this outline with a 30 um column gave gap rows of 8.75 to 8.86
+um, each with its end taps. The compact level therefore asks for gap rows of
+at least 8 um, which the floorplan check holds on every row, and sign-off's
+tap rule judges the placed rows in CI's early check and in the whole run.
+The column keeps the released width of 21.66 um (set as the outline's column
+target), since the logic it holds (registers, AHB-Lite slave, bridge, TAP,
+BIST control, about 1,000 um2 of cells with their scan growth) does not
+shrink with the outline. At that width the gap rows are about 9.7 to 10.0
+um, 1.7 um above the bar.
+
+Cell area is budgeted by region below. Free rows are the core less the
+macros with their 1.08 um keep-outs; the demand is the fixed area of
+section 13.2 without the macros (7,269.5 um2 with taps).
+
+==========================================  ==========  ===============  =====
+Region                                      Free rows   Planned cells    Fill
+                                            (um2)       (um2)
+==========================================  ==========  ===============  =====
+Control column (21.66 x 61.56 um)           1,333       about 1,000      75%
+Rows above the band (16 rows over tiles)    997         about 750 of     75%
+                                                        the ingress
+Band: gaps and rows under the four RAMs     3,446       about 2,300      67%
+Below the band                              4,955       about 3,200      65%
+Block                                       10,731      7,270            68%
+==========================================  ==========  ===============  =====
+
+The ingress registers with their scan growth (about 1,450 um2) do not fit
+in the rows above the band, so about 700 um2 of them run down the gaps next
+to the banks that they write, beside the channels' write logic and window
+select, the coefficient registers and the first multiplier stage. The
+datapath of a lane (about 1,100 um2 with scan growth) and the merge fill the
+rows below the band and the rest of the gaps. Released, the free rows were
+47.1% full before repair; here they are 67.7% full, and about 71% after the
+tree, repair and hold cells (r18 grew the cell area by 5.3% from
+placement). The global placement density, 0.62 released, is therefore set
+per outline (section 13.9): 0.75 for the compact level, about 7 points over
+the start. If a gap or the rows above the band read over 85% in the placed
+density map, the band moves down by a few rows before the next placement;
+each row moves about 62 um2 from below the band to above it.
+
+13.4 Pins
+---------
+
+The edges and the order of section 9.3 stay; only the spans shrink.
+
+=====================  =========  ==================  ==================
+Edge                   Ports      Released spacing    Compact spacing
+=====================  =========  ==================  ==================
+north (M5)             272        1.06 um             0.93 um
+south (M5), per lane   32         2.02 um             1.75 um
+west (M4)              131        0.54 um             0.47 um
+=====================  =========  ==================  ==================
+
+Every spacing holds at least nine tracks of its layer (0.048 um pitch), so
+no edge needs a second pin layer.
+
+13.5 Bumps and power grid
+-------------------------
+
+The grid of section 9.4 is used unchanged: its straps run from the core's
+origin with the same widths, pitches and offsets, and each 16 um pad covers
+three M9 straps of its rail. Bumps stand on the 50 um grid centred on the
+die. The compact die holds five columns and two rows of them, ten bumps
+(five a rail), as the released die does: the columns lie at x = 27.44 +
+50k um (k = 0 to 4) and the rows at y = 6.86 and 56.86 um from the die's
+origin, against 45.26 + 50k and 11.31 and 61.31 um released. The area
+ratio alone would suggest about 23% fewer bumps; the count is the same
+because the bump grid is coarser than the change.
+
+The die is too short for two rows of 16 um pads on a 50 um pitch: both pad
+rows overhang the die by 1.14 um, north and south, and the core by 2.22 um.
+The feed points are therefore clipped to the M9 straps, which end at the
+core edge: each pad feeds its rail over about 16 x 13.8 um.
+``scripts/bump_sources.py`` writes them from the grid of the level's own
+floorplan (``make power-sources OUTLINE=compact``), and the floorplan check
+holds the file to the grid's M8 and M9 straps and the 50 um pitch. The
+integration notes of the level give the bump coordinates and the overhang
+for the chip's bump map.
+
+The workload's power (85.4 mW, run r18) is drawn through the same ten bumps,
+so each carries the same current as released, while the cells come closer
+to their nearest bump of each rail: 63 um at worst and 27.7 um on average,
+against 76 um and 30.4 um released (distances over the die, computed from
+the bump grid). The power density rises from 4.0 to 5.3 W/mm2 of die. In
+sign-off's drop maps the released worst points lay north of the band in
+lane 1 (VDD) and on the macros of lane 3 (VSS) (section 11.5), so the
+macros' feed through their M5 straps and the M6 and M7 layers dominates,
+and that feed does not change here while the bumps move relative to the
+macros. The estimate at the workload is therefore 2.0 to 2.3%, against
+2.4% allowed (3% at 1.25 times the workload), with a thin margin. It is
+checked early: the flow's estimate at placement (``make ir``) is first
+calibrated against sign-off's 2.16% on r18's released database, and
+sign-off's own analysis runs on the first compact layout that passes
+global routing.
+
+If the drop exceeds the bar, the grid is changed as one attempt (section
+13.8), judged at global route together with congestion. Options that leave
+the signal layers over the band alone come first: wider M8 and M9 straps,
+then more M6 and M7 vias at the macros' feeds. A tighter M7 pitch or tighter
+M5 straps over the macros take signal tracks that section 13.6 calls
+critical, and are used only with a before-and-after table of M5 and M7
+usage over the band and channels.
+
+13.6 Routing demand
+-------------------
+
+At r18's global route the released level used 28.5% of the routing
+resources on M2 to M7 (M4 43.3%, M6 46.3%), with 523,697 um of wire. Its
+tightest routing tile, at (193.8, 50.2) um over lane 2's even bank, read
+107% of what detailed routing can fill, and 2.5% of the die lay above 100%;
+it routed clean. The same nets in 77% of the area are about 12% shorter
+each (the square root of the area ratio), so the demand per unit area grows
+by about 14%: about 33% overall, 49% on M4 and 53% on M6.
+
+Per tile, the demand follows the macro pins. Both banks' pins (about 200
+each on M4) face the channel, which is 12.2 um wide against 16.6 um, so the
+channel's M5 tracks fall from about 346 to 252 while its pin count stays: a
+factor of about 1.37 in the channels against 1.14 elsewhere. Scaled, r18's
+tightest tile comes to about 122% over a bank and up to about 147% in a
+channel. The bar for detailed routing is no overflow at global route; the
+share of the die above 100% and the ten tightest tiles are read in the
+congestion map of each run, channels and band corners first, and recorded
+against r18's.
+
+13.7 Stages expected to tighten
+-------------------------------
+
+The released margins after ECO 1 (run r18, with the router's extraction,
+section 12.3) are P0 78.9 ps; section 3 gives P5 49.9 ps, the least of the
+eight stages, and P6 56.7 ps. Expected to tighten:
+
+* P5, a lane threshold register or the interpolated sample through the
+  slicer to the KI term: it already holds the block's worst path, and the
+  slicer and the loop filter sit in the datapath below the band, which is 9
+  um shallower and denser.
+* P6, integrator and phase update: the loop filter sits further from the
+  context registers in the denser rows.
+* P0, segment rotation to the odd bank's read enable: the channel is
+  narrower, which shortens the enable's wire, but the rotation registers and
+  the enable gates of ECO 1 sit in denser rows.
+* The channels: the bank order to window register path (P1) takes its
+  inputs from both banks through the channel's select logic.
+* Hold at FF in the channels, where hold cells on the macro inputs compete
+  with the select logic for rows.
+
+The plan is to meet setup and hold at SS and FF in every mode with the
+released flow and settings, but for those of section 13.9. Each idea is
+judged at placement and global route (congestion map, placed slack at SS
+with OCV, drop estimate), and the router runs in detail only with no
+overflow and timing nearly met.
+
+13.8 Attempts and the fall-back
+-------------------------------
+
+The first attempt is this plan. If 70% does not close, up to three
+different attempts follow, each with its cause read from paths, the
+congestion map and the layout picture: the grid (section 13.5), the macro
+band (band depth or the RAM's place in the tile), and the tile order or pin
+spreading. If none closes, the best outline stays in the pending list with
+its figure and cause, and the views and release go on from the best
+database.
+
+13.9 Flow
+---------
+
+The compact level reuses the stage scripts. What differs (die, core, control
+column target, gap rule, global placement density and the floorplan check's
+utilization and gap bars) is set per outline in ``flow/outlines.tcl`` and
+chosen by ``OUTLINE=compact``; tile and macro positions, pin spans, and the
+grid and bump positions are computed from the outline by query in the
+existing scripts. The released outline's row gives the released figures, so
+the released levels' layouts are unchanged. The level's netlist is
+synthesized from the patched RTL in ``build/eco1/rtl``. Its database, build
+folder and sign-off configuration are its own (``build/flow_compact``,
+``signoff/delphinium_cdr_compact.toml``), with its own power sources
+(``signoff/delphinium_cdr_compact.power.toml``).
+
+13.10 Verification
+------------------
+
+=====================================================  ==================================================
+Test or run                                            Pass condition
+=====================================================  ==================================================
+floorplan check                                        utilization 70% to 71%, aspect 4.00, the outline's
+                                                       die, pins on their edges and layers, macros R0 or
+                                                       MY with keep-outs, signal and clock layers in M1
+                                                       to M7, gap rows of 8 um or more, supply straps on
+                                                       M8 and M9, sign-off's feed points on M9 in bump
+                                                       columns 50 um apart
+sign-off's early check in CI on the level's placed     SIGNOFF PARTIAL, taps judged (also for the 1.2 GHz
+DEF                                                    grade and, on the patched netlist placed in the
+                                                       released outline, the ECO levels)
+released levels after the script change                floorplan DEFs and final DEFs byte for byte
+                                                       those of r18
+``make ir`` calibration                                the flow's estimate on r18's placed database
+                                                       beside sign-off's 2.16%
+sign-off of ``delphinium_cdr_compact``                 SIGNOFF PASS with its locked limits
+own checks of the ECO levels on the compact database   floorplan, chains, scan, SLVT share, hold buffers,
+                                                       shift with the macros held, strict capture on seeds
+                                                       1 to 3, four-state, BIST, drop
+loop stage table and worst paths at SS                 at placement and after routing, P5, P6 and P0 first
+congestion map at global route                         no overflow; ten tightest tiles against r18's
+hand-off views, read-back and budget top               as released
+BIST and TAP tables of the integration notes           generated from the shipping netlists, or recorded
+                                                       equal to the released ones by comparison
+=====================================================  ==================================================
