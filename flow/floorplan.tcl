@@ -55,11 +55,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The outline was frozen with the RTL, at 54% starting utilization of the
-# scan-inserted netlist. Its derivation is in the specification; a later
-# netlist only changes the utilization printed here.
-set die_width     290.520
-set die_height    72.630
+# The released outline was frozen with the RTL, at 54% starting utilization
+# of the scan-inserted netlist, and the compact outline at 70% of the patched
+# netlist. OUTLINE chooses one from flow/outlines.tcl; the derivations are in
+# the specification. A later netlist only changes the utilization printed here.
+source [file join [file dirname [info script]] outlines.tcl]
+set outline_name  [env_or OUTLINE released]
+set outline       [outline_settings $outline_name]
+set die_width     [dict get $outline die_width]
+set die_height    [dict get $outline die_height]
 set core_margin   1.080
 set row_height    0.270
 set site_width    0.054
@@ -79,7 +83,7 @@ set tap_total  [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_are
 set fixed_area [expr {$cell_area + $scan_growth + $macro_area}]
 set start_util [expr {($fixed_area + $tap_total) / ($core_width * $core_height)}]
 
-puts [format "Outline  die   %.3f x %.3f um (aspect %.3f)" $die_width $die_height \
+puts [format "Outline  %s, die %.3f x %.3f um (aspect %.3f)" $outline_name $die_width $die_height \
     [expr {$die_width / $die_height}]]
 puts [format "         core  %.3f x %.3f um, %d rows of %d sites" \
     $core_width $core_height $rows $sites]
@@ -131,11 +135,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Control column at the west end, then one tile per lane. The ingress row
 # runs under the north edge, and each lane's macros stand in a band against it.
-set control_target  30.0
+set control_target  [dict get $outline control_target]
 set control_minimum 20.0
 set ingress_height  [expr {20 * $row_height}]
 set macro_halo      1.080
-set min_tap_row     14.0
+set min_tap_row     [dict get $outline min_gap_row]
 set macro_grid_y    0.048
 
 # Sort the macros by lane and role
@@ -204,7 +208,7 @@ proc put_macro {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-# A tile needs both of its gaps wide enough for tapped rows. Where the core
+# A tile needs both of its gaps wide enough for rows of min_gap_row. Where the core
 # is too short for that beside a full control column, the column gives way.
 set bank_width [macro_width $macro(0,even)]
 set coef_width [macro_width $macro(0,coef)]

@@ -19,9 +19,12 @@ set stage_dir [file dirname $out_db]
 # Global placement
 # ==============================================================================
 
-# The start is 54% full, so a target just above it spreads logic under the
-# macros instead of packing it against the pins.
-set place_density 0.62
+# The target lies a few points above the free rows' fill at the start, so
+# that logic spreads under the macros instead of packing against the pins:
+# 0.62 in the released outline, whose free rows start 47% full. Each
+# outline's figure is in flow/outlines.tcl.
+source [file join [file dirname [info script]] outlines.tcl]
+set place_density [dict get [outline_settings [env_or OUTLINE released]] place_density]
 global_placement -timing_driven -routability_driven -density $place_density
 
 write_db  $stage_dir/3_1_global.odb

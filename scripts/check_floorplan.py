@@ -10,15 +10,17 @@ import os
 import re
 import sys
 
-UTILIZATION       = 54.0     # percent at the floorplan
-UTILIZATION_SLACK = 1.0
 ASPECT            = 4.0
 ASPECT_SLACK      = 0.02
 HALO_MIN          = 1.0      # um around every macro
 BAND_DEPTH        = 8.0      # um from the north core edge to the band's top
-MIN_ROW           = 14.0     # um, shorter rows beside a macro get no taps
 CENTRE_SLACK      = 0.05     # share of the die width around the centre
 TOP_SIGNAL_LAYER  = "M7"
+SUPPLY_LAYERS     = ("M8", "M9")
+BUMP_PITCH        = 50.0     # um, supply bumps over the block
+BUMP_PAD          = 16.0     # um, pad footprint that holds a bump's feed points
+OUTLINE_FIELDS    = ("die_width", "die_height", "control_target", "min_gap_row",
+                     "utilization_min", "utilization_max", "place_density")
 MACRO_ORIENTS     = {"N": "R0", "FN": "MY"}
 PIN_SIDES = [
     ("core_clk", "north"), ("core_rst_n", "north"), ("smp_", "north"),
@@ -107,6 +109,101 @@ def read_settings(path):
     return values
 
 
+def read_outline(path, name):
+    """The row of flow/outlines.tcl that names the outline."""
+    text = read_text(path)
+    table = re.search(r"^set\s+outline_table\s+\{(.*?)^\}", text, re.S | re.M)
+    if not table:
+        raise CheckError(f"{path}: no outline_table")
+    outlines = {}
+    for line in table.group(1).splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != len(OUTLINE_FIELDS) + 1:
+            raise CheckError(f"{path}: outline row '{line.strip()}' does not have {len(OUTLINE_FIELDS) + 1} fields")
+        try:
+            outlines[fields[0]] = dict(zip(OUTLINE_FIELDS, (float(value) for value in fields[1:])))
+        except ValueError:
+            raise CheckError(f"{path}: outline row '{line.strip()}' holds a value that is not a number")
+    if name not in outlines:
+        raise CheckError(f"{path}: no outline {name}")
+    return outlines[name]
+
+
+def read_sources(path):
+    """Feed points of sign-off's power sources: {net: [(layer, x, y), ...]}."""
+    text = read_text(path)
+    sources = {}
+    for net, body in re.findall(r"^sources\.(\w+)\s*=\s*\[(.*)\]\s*$", text, re.M):
+        points = re.findall(r'\[\s*"(\w+)"\s*,\s*(-?[\d.]+)\s*,\s*(-?[\d.]+)\s*\]', body)
+        if not points:
+            raise CheckError(f"{path}: sources.{net} holds no point")
+        sources[net] = [(layer, float(x), float(y)) for layer, x, y in points]
+    if sorted(sources) != ["VDD", "VSS"]:
+        raise CheckError(f"{path}: sources name {sorted(sources)}, not VDD and VSS")
+    return sources
+
+
+def supply_straps(text):
+    """Layers of the special wires of each supply net in a DEF."""
+    special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M)
+    if not special:
+        raise CheckError("the floorplan DEF has no special nets")
+    layers = {}
+    net = None
+    for line in special.group(0).splitlines():
+        start = re.match(r"\s*-\s+(\S+)", line)
+        if start:
+            net = start.group(1)
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+\d+\s+\+\s+SHAPE\s+STRIPE", line):
+            layers.setdefault(net, set()).add(layer)
+    return layers
+
+
+def check_supply(failures, floorplan_path, power_path, die):
+    """Straps on M8 and M9 for both rails, fed at bumps on a 50 um grid."""
+    layers = supply_straps(read_text(floorplan_path))
+    for net in ("VDD", "VSS"):
+        for layer in SUPPLY_LAYERS:
+            if layer not in layers.get(net, set()):
+                failures.append(f"{net} has no {layer} straps")
+    sources = read_sources(power_path)
+    bumps = []
+    for net, points in sources.items():
+        for layer, x, y in points:
+            if layer != SUPPLY_LAYERS[-1]:
+                failures.append(f"a {net} feed point at ({x:.1f}, {y:.1f}) is on {layer}, not {SUPPLY_LAYERS[-1]}")
+            if not (die[0] <= x <= die[2] and die[1] <= y <= die[3]):
+                failures.append(f"a {net} feed point at ({x:.1f}, {y:.1f}) lies outside the die")
+        # A bump's points lie within its pad; points further apart are other bumps.
+        groups = []
+        for _layer, x, y in sorted(points, key=lambda point: (point[1], point[2])):
+            for group in groups:
+                if abs(group[0][0] - x) <= BUMP_PAD and abs(group[0][1] - y) <= BUMP_PAD:
+                    group.append((x, y))
+                    break
+            else:
+                groups.append([(x, y)])
+        for group in groups:
+            bumps.append((net, sum(p[0] for p in group) / len(group)))
+    # A rail's straps lie beside the other's, so the two rails' bumps of one
+    # column centre a few um apart.
+    columns = []
+    for x in sorted(x for _net, x in bumps):
+        if columns and x - columns[-1][0] <= BUMP_PAD / 2:
+            columns[-1].append(x)
+        else:
+            columns.append([x])
+    columns = [round(sum(column) / len(column), 1) for column in columns]
+    steps = [b - a for a, b in zip(columns, columns[1:])]
+    off = [step for step in steps if abs(step - BUMP_PITCH) > BUMP_PAD / 2]
+    if off:
+        failures.append(f"bump columns {columns} are not {BUMP_PITCH:.0f} um apart")
+    print(f"supply       {', '.join(f'{net} on {sorted(layers.get(net, []))}' for net in ('VDD', 'VSS'))}; "
+          f"{len(bumps)} bumps in columns {BUMP_PITCH:.0f} um apart")
+
+
 def layer_number(name):
     match = re.fullmatch(r"M(\d+)", name or "")
     if not match:
@@ -154,6 +251,7 @@ def check(args):
         if master not in sizes:
             raise CheckError(f"no LEF size for {master}")
 
+    outline = read_outline(args.outlines, args.outline)
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
 
@@ -167,9 +265,11 @@ def check(args):
         width, height, _ = sizes[master]
         used += width * height
     utilization = 100.0 * used / core_area
-    print(f"utilization  {utilization:.2f} % of {core_area:.0f} um2 at the floorplan")
-    if abs(utilization - UTILIZATION) > UTILIZATION_SLACK:
-        failures.append(f"utilization {utilization:.2f} % is not {UTILIZATION} %")
+    low, high = outline["utilization_min"], outline["utilization_max"]
+    print(f"utilization  {utilization:.2f} % of {core_area:.0f} um2 at the floorplan "
+          f"(outline {args.outline}: {low} to {high} %)")
+    if not low <= utilization <= high:
+        failures.append(f"utilization {utilization:.2f} % is not between {low} and {high} %")
 
     # Outline
     die_x1, die_y1, die_x2, die_y2 = placed["die"]
@@ -178,6 +278,9 @@ def check(args):
     print(f"outline      {width:.3f} x {height:.3f} um, aspect {aspect:.3f}")
     if abs(aspect - ASPECT) > ASPECT * ASPECT_SLACK:
         failures.append(f"aspect {aspect:.3f} is not {ASPECT}")
+    if abs(width - outline["die_width"]) > 1e-3 or abs(height - outline["die_height"]) > 1e-3:
+        failures.append(f"die {width:.3f} x {height:.3f} um is not outline {args.outline}'s "
+                        f"{outline['die_width']:.3f} x {outline['die_height']:.3f} um")
 
     # Macros: orientation, band, halo
     macros = macro_boxes(placed, sizes, masters)
@@ -231,9 +334,15 @@ def check(args):
         failures.append("lane 0 is missing")
 
     # Rows too short for taps
-    short = [row for row in placed["rows"] if row[2] - row[0] < MIN_ROW]
+    min_row = outline["min_gap_row"]
+    short = [row for row in placed["rows"] if row[2] - row[0] < min_row - 1e-3]
+    print(f"rows         {len(placed['rows'])}, shortest "
+          f"{min(row[2] - row[0] for row in placed['rows']):.2f} um (at least {min_row} um)")
     if short:
-        failures.append(f"{len(short)} rows are shorter than {MIN_ROW} um and get no taps")
+        failures.append(f"{len(short)} rows are shorter than {min_row} um")
+
+    if args.power:
+        check_supply(failures, args.floorplan, args.power, placed["die"])
 
     # Pins
     centre = (die_x1 + die_x2) / 2.0
@@ -274,6 +383,9 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan with its grid")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--settings", required=True, help="settings.tcl of the flow")
+    parser.add_argument("--outlines", default="flow/outlines.tcl", help="outline table of the flow")
+    parser.add_argument("--outline", default="released", help="outline of the level")
+    parser.add_argument("--power", help="sign-off's power sources of the level, checked against the grid")
     args = parser.parse_args()
     if "FLOW_HOME" not in os.environ:
         print("check_floorplan: FLOW_HOME is not set", file=sys.stderr)

@@ -13,6 +13,8 @@ cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build/flow}
 FINAL=${FINAL:-7_eco}
 START_BUILD=${START_BUILD:-$BUILD}
+OUTLINE=${OUTLINE:-released}
+POWER_SOURCES=${POWER_SOURCES:-signoff/delphinium_cdr.power.toml}
 HOLD_LIST=${HOLD_LIST:-$BUILD/4_cts.hold_cells}
 CAPTURE_SEEDS=${CAPTURE_SEEDS:-${CAPTURE_SEED:-1}}
 REPORT=${SIGNOFF_REPORT:-build/signoff/delphinium_cdr/report.json}
@@ -42,9 +44,11 @@ step() {
 # ------------------------------------------------------------------------------
 
 # An ECO level keeps its released grade's floorplan and placement, which
-# START_BUILD holds.
+# START_BUILD holds. OUTLINE names the outline's bars in flow/outlines.tcl,
+# and the supply bumps are sign-off's power sources of the level.
 step floorplan   python3 scripts/check_floorplan.py --floorplan "$START_BUILD/2_pdn.def" \
-                     --placed "$START_BUILD/3_place.def" --settings flow/settings.tcl
+                     --placed "$START_BUILD/3_place.def" --settings flow/settings.tcl \
+                     --outline "$OUTLINE" --power "$POWER_SOURCES"
 step chains      python3 scripts/scan_chains.py "$BUILD/$FINAL.def" -o "$BUILD/reports/scan_chains.txt"
 step scan        python3 scripts/check_scan.py "$BUILD/$FINAL.def" --chains "$BUILD/reports/scan_chains.txt"
 step slvt        python3 scripts/check_slvt.py "$BUILD/$FINAL.def"

@@ -6,18 +6,19 @@
 
 # Usage: scripts/run_levels.sh signoff|release LEVEL...
 #
-# A level is a grade (1067, 1200) or a grade's ECO level (1067-eco1). The
-# released layouts are built side by side from empty build folders, and an
-# ECO level's layout starts once its grade's layout is done. The sign-off
-# command then runs one level at a time, in the order given, and each
+# A level is a grade (1067, 1200), a grade's ECO level (1067-eco1) or a
+# grade's outline level (1067-compact); ECOS and OUTLINES name the ECOs and
+# outlines that make knows. The released grades' layouts are built side by
+# side from empty build folders. An ECO level's layout starts once its
+# grade's layout is done and needs it to pass; an outline level's layout is
+# a layout of its own and waits for its grade's only so that at most two
+# layouts run at once. The sign-off command then runs on SIGNOFF_SLOTS levels
+# at a time (2 by default), in the order given as layouts finish, and each
 # level's own checks and reports (and, for a release, its hand-off views and
-# read-back) run beside the next level's sign-off. Each step of each level
-# is a make target (level-layout, level-check-KIND and level-post-KIND)
-# whose output goes to build/runs/KIND/STEP-LEVEL.log. The run fails if any
-# step of any level fails.
-
-set -u
-cd "$(dirname "$0")/.."
+# read-back) run once its sign-off is done. Each step of each level is a make
+# target (level-layout, level-check-KIND and level-post-KIND) whose output goes
+# to build/runs/KIND/STEP-LEVEL.log. The run fails if any step of any level
+# fails.
 
 kind=${1:-}
 shift || true
@@ -36,12 +37,45 @@ mkdir -p "$log_dir"
 
 now() { date -u +%H:%M:%S; }
 
+ECOS=${ECOS:-eco1}
+OUTLINES=${OUTLINES:-compact}
+SIGNOFF_SLOTS=${SIGNOFF_SLOTS:-2}
+
+in_list() {
+    local item=$1 entry
+    shift
+    for entry in "$@"; do
+        [ "$entry" = "$item" ] && return 0
+    done
+    return 1
+}
+
+# level_vars LEVEL: the make variables of a level
+level_vars() {
+    local level=$1 grade=${1%%-*} suffix=
+    [ "$level" = "$grade" ] || suffix=${level#*-}
+    if [ -z "$suffix" ]; then
+        echo "GRADE=$grade ECO= OUTLINE="
+    elif in_list "$suffix" $ECOS; then
+        echo "GRADE=$grade ECO=$suffix OUTLINE="
+    elif in_list "$suffix" $OUTLINES; then
+        echo "GRADE=$grade ECO= OUTLINE=$suffix"
+    else
+        echo "$0: level $level names neither an ECO ($ECOS) nor an outline ($OUTLINES)" >&2
+        return 1
+    fi
+}
+
+for level in "$@"; do
+    level_vars "$level" > /dev/null || exit 2
+done
+
 # step LEVEL STEP: one make target of one level, its exit code kept
 step() {
-    local level=$1 name=$2 grade=${1%%-*} eco= status
-    [ "$level" = "$grade" ] || eco=${level#*-}
+    local level=$1 name=$2 status
     echo "$(now) $kind level $level: $name started"
-    $make_command "level-$name" GRADE="$grade" ECO="$eco" > "$log_dir/$name-$level.log" 2>&1
+    # shellcheck disable=SC2046
+    $make_command "level-$name" $(level_vars "$level") > "$log_dir/$name-$level.log" 2>&1
     status=$?
     echo "$status" > "$log_dir/$name-$level.status"
     echo "$(now) $kind level $level: $name exit $status"
@@ -51,12 +85,16 @@ step() {
     return "$status"
 }
 
+wait_for_layout() {
+    until [ -f "$log_dir/layout-$1.status" ]; do
+        sleep 10
+    done
+}
+
 # An ECO level's layout waits for its grade's layout and needs it to pass.
 eco_layout() {
     local level=$1 grade=${1%%-*}
-    until [ -f "$log_dir/layout-$grade.status" ]; do
-        sleep 10
-    done
+    wait_for_layout "$grade"
     if [ "$(cat "$log_dir/layout-$grade.status")" != 0 ]; then
         echo "$(now) $kind level $level: layout of grade $grade failed, no ECO"
         echo "not run" > "$log_dir/layout-$level.status"
@@ -65,37 +103,70 @@ eco_layout() {
     step "$level" layout
 }
 
-# The patched RTL is shared by the ECO levels and made once.
-for level in "$@"; do
-    if [ "$level" != "${level%%-*}" ]; then
-        $make_command eco-rtl ECO="${level#*-}" > "$log_dir/eco-rtl-${level#*-}.log" 2>&1 || {
-            echo "$(now) $kind: the patched RTL of ${level#*-} was not made"; exit 1; }
-    fi
-done
+# An outline level's layout waits for its grade's layout to end.
+outline_layout() {
+    wait_for_layout "${1%%-*}"
+    step "$1" layout
+}
 
-declare -A layout
-for level in "$@"; do
-    if [ "$level" = "${level%%-*}" ]; then
-        step "$level" layout &
-    else
-        eco_layout "$level" &
-    fi
-    layout[$level]=$!
-done
+# A sign-off slot is a folder that one level holds while its sign-off runs.
+take_slot() {
+    local slot
+    while true; do
+        for slot in $(seq 1 "$SIGNOFF_SLOTS"); do
+            if mkdir "$log_dir/slot.$slot" 2> /dev/null; then
+                echo "$slot"
+                return 0
+            fi
+        done
+        sleep 10
+    done
+}
 
-post=()
-for level in "$@"; do
-    if wait "${layout[$level]}"; then
-        step "$level" "check-$kind"
-        grep -h -E '^(PASS|FAIL|SIGNOFF)' "$log_dir/check-$kind-$level.log" | tail -n 3 | sed "s/^/  level $level | /"
-        step "$level" "post-$kind" &
-        post+=($!)
-    else
+# check_and_post LEVEL: sign-off in a free slot once the layout passed, then
+# the level's checks after sign-off
+check_and_post() {
+    local level=$1 slot
+    wait_for_layout "$level"
+    if [ "$(cat "$log_dir/layout-$level.status")" != 0 ]; then
         echo "$(now) $kind level $level: layout failed, no sign-off"
         echo "not run" > "$log_dir/check-$kind-$level.status"
+        return 1
     fi
+    slot=$(take_slot)
+    step "$level" "check-$kind"
+    grep -h -E '^(PASS|FAIL|SIGNOFF)' "$log_dir/check-$kind-$level.log" | tail -n 3 | sed "s/^/  level $level | /"
+    rmdir "$log_dir/slot.$slot"
+    step "$level" "post-$kind"
+}
+
+# The patched RTL is shared by the ECO and outline levels and made once.
+patched=()
+for level in "$@"; do
+    vars=$(level_vars "$level")
+    case "$vars" in
+        *"ECO= OUTLINE=") continue ;;
+    esac
+    in_list "$vars" "${patched[@]}" && continue
+    patched+=("$vars")
+    # shellcheck disable=SC2086
+    $make_command eco-rtl $vars > "$log_dir/eco-rtl-$level.log" 2>&1 || {
+        echo "$(now) $kind: the patched RTL of level $level was not made"; exit 1; }
 done
-for pid in "${post[@]}"; do
+
+rm -rf "$log_dir"/slot.*
+pids=()
+for level in "$@"; do
+    case "$(level_vars "$level")" in
+        *"ECO= OUTLINE=") step "$level" layout & ;;
+        *"OUTLINE=")      eco_layout "$level" & ;;
+        *)                outline_layout "$level" & ;;
+    esac
+    pids+=($!)
+    check_and_post "$level" &
+    pids+=($!)
+done
+for pid in "${pids[@]}"; do
     wait "$pid"
 done
 
@@ -104,7 +175,7 @@ echo "$kind run, exit code of each step:"
 for level in "$@"; do
     for name in layout "check-$kind" "post-$kind"; do
         result=$(cat "$log_dir/$name-$level.status" 2>/dev/null || echo "not run")
-        printf '  level %-10s %-14s %s\n' "$level" "$name" "$result"
+        printf '  level %-12s %-14s %s\n' "$level" "$name" "$result"
         [ "$result" = 0 ] || status=1
     done
 done

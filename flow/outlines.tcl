@@ -1,0 +1,37 @@
+# ==============================================================================
+# outlines.tcl
+# Outline of each level's layout
+# ==============================================================================
+
+# OUTLINE chooses a row; the released levels use "released". The stage
+# scripts compute tiles, macro positions, pin spans and the grid from these
+# figures, and scripts/check_floorplan.py reads the same table for its bars.
+# Derivations: specification sections 9.1 (released) and 13.2 (compact).
+#
+#   die_width, die_height   um, a 4:1 strip; the core lies 1.08 um inside
+#   control_target          um, widest control column at the west end
+#   min_gap_row             um, shortest row beside a macro
+#   utilization_min, _max   percent at the floorplan, cells, scan growth,
+#                           taps and macros over the core
+#   place_density           target of global placement, a few points above
+#                           the free rows' fill before repair (47% released,
+#                           68% compact)
+#
+#   outline   die_width  die_height  control_target  min_gap_row  utilization_min  utilization_max  place_density
+set outline_table {
+    released  290.520    72.630      30.0            14.0         53.0             55.0             0.62
+    compact   254.880    63.720      21.66           8.0          70.0             71.0             0.75
+}
+
+proc outline_settings {name} {
+    foreach {outline die_width die_height control_target min_gap_row utilization_min utilization_max \
+             place_density} $::outline_table {
+        if {$outline eq $name} {
+            return [dict create die_width $die_width die_height $die_height \
+                control_target $control_target min_gap_row $min_gap_row \
+                utilization_min $utilization_min utilization_max $utilization_max \
+                place_density $place_density]
+        }
+    }
+    error "outline $name is not in flow/outlines.tcl"
+}
