@@ -96,15 +96,11 @@ Its figures are those of the released level: setup +57.96 ps at SS, hold
 mutant check passed with 100% of the drawn mutants caught, since the draw
 took none of the new scan terms; the locked testbench, with ``scan_en`` and
 ``scan_mode`` at 0, could not catch one that only a high scan input shows.
-The figures of ``runs/signoff.csv`` for this level come from this run; the
+The figures of ``runs/signoff.csv`` for this level came from this run; the
 level's final database, with AND2x4 gates, differs from it in twelve gate
-sizes, and r18's record check holds it within 2% of these figures.
-
-Own checks
-==========
-
-The own checks of the ECO level hold the macros in shift and run the strict
-capture check on seeds 1 to 3 against the patched RTL.
+sizes, and r18's record check held it within 2% of these figures. Run r19
+recorded the level again on its final database (r18's), and the file now
+holds those figures.
 
 ``delphinium_cdr_1200_eco1`` was signed off on its final layout, with the
 AND2x4 gates, in the same way. Its first sign-off call was stopped after 17
@@ -132,7 +128,9 @@ Nets rerouted          none            65              none            65
 Own checks
 ==========
 
-On the released grade's final ECO database the own checks passed 12 of 12,
+The own checks of the ECO levels hold the macros in shift and run the strict
+capture check on seeds 1 to 3 against the patched RTL. On the released
+grade's final ECO database they passed 12 of 12,
 with the macros held through a load and unload and the strict capture check
 on seeds 1 to 3::
 

@@ -61,17 +61,17 @@ delphinium_cdr_eco1,bench_cycles,21332
 delphinium_cdr_eco1,bench_lock_rms_error,5.299
 delphinium_cdr_eco1,bench_settled_fraction,0.885649
 delphinium_cdr_eco1,bench_symbols_per_lane_cycle,1
-delphinium_cdr_eco1,cell_area_um2,7654.31
+delphinium_cdr_eco1,cell_area_um2,7655.01
 delphinium_cdr_eco1,core_area_um2,20320.7
 delphinium_cdr_eco1,die_area_um2,21100.5
 delphinium_cdr_eco1,excepted_endpoints,776
 delphinium_cdr_eco1,exceptions,24
-delphinium_cdr_eco1,hold_slack_ns,0.005438
+delphinium_cdr_eco1,hold_slack_ns,0.005437
 delphinium_cdr_eco1,max_delays_ns,23.4375
 delphinium_cdr_eco1,multicycles,3
 delphinium_cdr_eco1,period_ns,0.9375
-delphinium_cdr_eco1,power_mw,85.4172
-delphinium_cdr_eco1,setup_slack_ns,0.057962
+delphinium_cdr_eco1,power_mw,85.4176
+delphinium_cdr_eco1,setup_slack_ns,0.057904
 delphinium_cdr_eco1,synth_cells,44116
 delphinium_cdr_eco1,timed_endpoints,94392
-delphinium_cdr_eco1,wire_length_um,412365
+delphinium_cdr_eco1,wire_length_um,412514
