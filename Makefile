@@ -197,6 +197,8 @@ LAYOUT_ENV_grt    := ROUTE_GLOBAL_ONLY=1
 
 LAYOUT_HOOKS_floorplan := $(wildcard flow/scan_swap.tcl) flow/outlines.tcl
 LAYOUT_ENV_floorplan   := $(if $(OUTLINE),OUTLINE=$(OUTLINE))
+LAYOUT_HOOKS_pdn       := flow/outlines.tcl
+LAYOUT_ENV_pdn         := $(if $(OUTLINE),OUTLINE=$(OUTLINE))
 LAYOUT_HOOKS_place     := $(wildcard flow/scan_stitch.tcl) flow/outlines.tcl
 LAYOUT_ENV_place       := $(if $(OUTLINE),OUTLINE=$(OUTLINE))
 
@@ -495,7 +497,7 @@ capture-sim: $(BUILD)/$(FINAL_STAGE).v $(BUILD)/reports/scan_chains.txt
 # for sections 8.3 and 8.4 of doc/integration.rst: make test-notes RUN=r12.
 # The simulations write into NOTES_DIR, and the tables go to NOTES_FILE.
 NOTES_DIR  ?= $(BUILD)/checks/notes
-NOTES_FILE ?= doc/integration_test_tables.rst
+NOTES_FILE ?= doc/integration_test_tables$(grade_suffix)$(eco_suffix)$(outline_suffix).rst
 
 .PHONY: test-notes
 test-notes: $(BUILD)/$(FINAL_STAGE).v scripts/test_notes.py scripts/bist_netlist_sim.sh \

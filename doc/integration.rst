@@ -582,8 +582,8 @@ The netlist check passes them on through ``SIM_NETLIST_ARGS``, for example
 
 ``make test-notes RUN=NAME`` runs the BIST of the final netlist through the
 TAP in the four-state and the two-state build, once without a fault and once
-with each planted fault, and writes the tables of this section and of section
-8.4. The even and odd sample banks are register files
+with each planted fault, and writes the tables of this section and of
+section 8.4. The even and odd sample banks are register files
 (``fakeregfile_128x64``) and the coefficient RAMs are single-port RAMs
 (``fakeram7_128x64``), so faults are planted in both kinds. The table below
 gives the last status word read in each build, the cycles counted as in

@@ -16,21 +16,26 @@
 #   place_density           target of global placement, a few points above
 #                           the free rows' fill before repair (47% released,
 #                           68% compact)
+#   m5_pitch                um, pitch of the core grid's M5 strap pairs, which
+#                           feed the M1 and M2 rails; the compact outline's
+#                           rows beside the banks read 2.58% of drop on VDD at
+#                           5.4 um (run r19) and 1.87% at 2.7 um in the
+#                           flow's estimate (specification, section 13.5)
 #
-#   outline   die_width  die_height  control_target  min_gap_row  utilization_min  utilization_max  place_density
+#   outline   die_width  die_height  control_target  min_gap_row  utilization_min  utilization_max  place_density  m5_pitch
 set outline_table {
-    released  290.520    72.630      30.0            14.0         53.0             55.0             0.62
-    compact   254.880    63.720      21.66           8.0          70.0             71.0             0.75
+    released  290.520    72.630      30.0            14.0         53.0             55.0             0.62           5.400
+    compact   254.880    63.720      21.66           8.0          70.0             71.0             0.75           2.700
 }
 
 proc outline_settings {name} {
     foreach {outline die_width die_height control_target min_gap_row utilization_min utilization_max \
-             place_density} $::outline_table {
+             place_density m5_pitch} $::outline_table {
         if {$outline eq $name} {
             return [dict create die_width $die_width die_height $die_height \
                 control_target $control_target min_gap_row $min_gap_row \
                 utilization_min $utilization_min utilization_max $utilization_max \
-                place_density $place_density]
+                place_density $place_density m5_pitch $m5_pitch]
         }
     }
     error "outline $name is not in flow/outlines.tcl"

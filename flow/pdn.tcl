@@ -29,14 +29,18 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 # Straps on M9 sit one pair every 5.4 um, so a 16 um bump pad covers three of
 # its own rail. M8 crosses them on the same pitch, and M7 follows every M9 pair.
-#   layer  width   spacing  pitch   offset
-set strap_table {
-    M5     0.120   0.072    5.400   0.300
-    M6     0.288   0.096    5.400   0.513
-    M7     0.544   2.156    5.400   1.000
-    M8     1.600   1.100    5.400   2.000
-    M9     1.600   1.100    5.400   1.000
-}
+# The M5 pairs that feed the rails follow the outline's pitch
+# (flow/outlines.tcl): 5.4 um released, 2.7 um in the compact outline.
+source [file join [file dirname [info script]] outlines.tcl]
+set m5_pitch [dict get [outline_settings [env_or OUTLINE released]] m5_pitch]
+#   layer  width   spacing  pitch      offset
+set strap_table [subst {
+    M5     0.120   0.072    $m5_pitch  0.300
+    M6     0.288   0.096    5.400      0.513
+    M7     0.544   2.156    5.400      1.000
+    M8     1.600   1.100    5.400      2.000
+    M9     1.600   1.100    5.400      1.000
+}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins

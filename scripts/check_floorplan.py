@@ -20,7 +20,7 @@ SUPPLY_LAYERS     = ("M8", "M9")
 BUMP_PITCH        = 50.0     # um, supply bumps over the block
 BUMP_PAD          = 16.0     # um, pad footprint that holds a bump's feed points
 OUTLINE_FIELDS    = ("die_width", "die_height", "control_target", "min_gap_row",
-                     "utilization_min", "utilization_max", "place_density")
+                     "utilization_min", "utilization_max", "place_density", "m5_pitch")
 MACRO_ORIENTS     = {"N": "R0", "FN": "MY"}
 PIN_SIDES = [
     ("core_clk", "north"), ("core_rst_n", "north"), ("smp_", "north"),
