@@ -55,6 +55,67 @@ step model-tests     python3 model/test_model.py
 step model-cases     python3 model/gen_cases.py --check
 
 # ------------------------------------------------------------------------------
+# Early sign-off of the other levels, in the background
+# ------------------------------------------------------------------------------
+
+# Each level is synthesized and placed in its own build folder, and sign-off's
+# early check (constraints, exceptions, taps) judges the placed DEF, since the
+# shift constraints name scan paths that the layout adds. An ECO level's
+# patched netlist is placed in its grade's released outline. The levels run
+# side by side with two cores each, beside the steps below, and are tallied
+# at the end.
+# The patched RTL of ECO 1, which the ECO levels and the compact outline
+# share, is made once before they start.
+step eco1-rtl        make eco-rtl ECO=eco1
+
+EARLY_LEVELS=${CI_EARLY_LEVELS:-"1200 1067-eco1 1200-eco1 1067-compact"}
+EARLY_DIR=$LOG_DIR/early
+mkdir -p "$EARLY_DIR"
+
+early_level() {
+    local level=$1 grade=${1%%-*} suffix= vars name build
+    [ "$level" = "$grade" ] || suffix=${level#*-}
+    case "$suffix" in
+        "")      vars="GRADE=$grade ECO= OUTLINE=" ;;
+        eco*)    vars="GRADE=$grade ECO=$suffix OUTLINE=" ;;
+        *)       vars="GRADE=$grade ECO= OUTLINE=$suffix" ;;
+    esac
+    name=delphinium_cdr$([ "$grade" = 1067 ] || echo "_$grade")${suffix:+_$suffix}
+    build=build/flow$([ "$grade" = 1067 ] || echo "_$grade")${suffix:+_$suffix}
+    # shellcheck disable=SC2086
+    make $vars THREADS=2 synth \
+        && make $vars THREADS=2 floorplan pdn place \
+        && verdict "$EARLY_DIR/$level.out" signoff run "signoff/$name.toml" -D build="$build" \
+               --early "$build/3_place.def" -j 2 --out "$SIGNOFF_OUT/ci_early_$level"
+}
+
+for level in $EARLY_LEVELS; do
+    (
+        start=$(date +%s)
+        early_level "$level" > "$EARLY_DIR/$level.log" 2>&1
+        echo "$? $(( $(date +%s) - start ))" > "$EARLY_DIR/$level.status"
+    ) &
+done
+
+# collect LEVEL: the background level's result as a step of the tally
+collect() {
+    local level=$1 status seconds
+    while [ ! -f "$EARLY_DIR/$level.status" ]; do
+        sleep 5
+    done
+    read -r status seconds < "$EARLY_DIR/$level.status"
+    if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
+        printf 'PASS  %-16s %5d s\n' "early-$level" "$seconds"
+    else
+        failed=$((failed + 1))
+        failures+=("early-$level")
+        printf 'FAIL  %-16s %5d s  (%s)\n' "early-$level" "$seconds" "$EARLY_DIR/$level.log"
+        tail -15 "$EARLY_DIR/$level.log" | sed 's/^/    /'
+    fi
+}
+
+# ------------------------------------------------------------------------------
 # Function: lock, design, bench, mutants and coverage
 # ------------------------------------------------------------------------------
 
@@ -62,8 +123,7 @@ step signoff-function verdict "$LOG_DIR/signoff-function.out" \
     signoff run "$CONFIG" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j 4 \
     --out "$SIGNOFF_OUT/ci_function"
 
-# The ECO 1 level's patched copy of the RTL: lock, design and bench
-step eco1-rtl        make eco-rtl ECO=eco1
+# The ECO 1 level's patched copy of the RTL (made above): lock, design and bench
 step eco1-function   verdict "$LOG_DIR/eco1-function.out" \
     signoff run signoff/delphinium_cdr_eco1.toml --only lock,design,bench -j 4 \
     --out "$SIGNOFF_OUT/ci_eco1_function"
@@ -77,6 +137,19 @@ step scan-rules      python3 scripts/check_scan.py "$BUILD/3_place.def"
 step equivalence     make equiv-placed
 step signoff-early   verdict "$LOG_DIR/signoff-early.out" \
     signoff run "$CONFIG" --early "$BUILD/3_place.def" -j 4 --out "$SIGNOFF_OUT/ci_early"
+
+# ------------------------------------------------------------------------------
+# The other levels: early sign-off, and the compact outline's floorplan rules
+# ------------------------------------------------------------------------------
+
+for level in $EARLY_LEVELS; do
+    collect "$level"
+done
+case " $EARLY_LEVELS " in
+    *" 1067-compact "*)
+        step compact-floorplan make floorplan-check OUTLINE=compact THREADS=2
+        step compact-scan      python3 scripts/check_scan.py build/flow_compact/3_place.def ;;
+esac
 
 # ------------------------------------------------------------------------------
 # Tally
