@@ -696,7 +696,9 @@ $(READBACK_DIR)/budget_top_%.tsv: $(READBACK_DIR)/budget_model_%.tsv $(HANDOFF_D
 	@test -s $@
 
 # ECO_TCL names hand edits, ECO_SPEF sign-off's parasitics as {corner file ...}.
-ECO_TCL  ?= eco/scan_control_slew.tcl
+# The compact outline's round also repairs drive strength on the routed wires.
+ECO_TCL_compact := eco/compact_drive_slew.tcl
+ECO_TCL  ?= $(or $(ECO_TCL_$(OUTLINE)),eco/scan_control_slew.tcl)
 ECO_SPEF ?=
 
 eco: $(BUILD)/7_eco.odb
@@ -706,7 +708,7 @@ $(REPORT_DIR)/6_final_drc.rpt: $(BUILD)/6_final.odb
 	@test -f $@
 
 $(STAMP_DIR)/eco.sha256: $(BUILD)/6_final.odb $(REPORT_DIR)/6_final_drc.rpt flow/eco.tcl flow/settings.tcl flow/corners.tcl \
-        $(ECO_TCL) $(SDC_FILES) tools/tools.mk FORCE
+        $(ECO_TCL) $(if $(ECO_TCL_$(OUTLINE)),eco/scan_control_slew.tcl) $(SDC_FILES) tools/tools.mk FORCE
 	$(call stamp,$^,eco $(ECO_SPEF) $(LAYOUT_SETTINGS))
 
 $(BUILD)/7_eco.odb: $(STAMP_DIR)/eco.sha256

@@ -1,0 +1,88 @@
+# ==============================================================================
+# compact_drive_slew.tcl
+# ECO edits of the compact outline: the scan_mode tree, then its weak drivers
+# ==============================================================================
+
+# Every mode holds scan_mode constant, so the flow's repair leaves its cone
+# alone, while sign-off judges the slew on every pin. In the compact level's
+# layout with the core M5 pairs every 2.7 um (run r20) three fractional-drive
+# inverters (INVxp33) that repair_timing had added as rebuffers on the
+# ECO 1 gating behind scan_mode left ten pins at up to 481 ps of slew at SS
+# against the 320 ps limit, one of them driving 46 um of wire to five loads.
+# After the edits of the released levels, every fractional-drive cell that
+# only scan_mode and scan_en drive, through cells that they alone drive,
+# takes the same function at drive x2 (x1 where the kit has no x2). Hold buffers (HB*) and the few functions that
+# the kit has only in fractional drive stay, and are counted. The released levels keep their own round, so that their
+# databases do not change.
+
+source [file join [file dirname [info script]] scan_control_slew.tcl]
+
+# Cells whose every input is a net that only the scan controls drive:
+# outputs of such cells are constant wherever the modes hold scan_mode and
+# scan_en, so the flow's repair never sees them. The walk starts at the ports
+# and stops at sequential cells and macros.
+proc eco_control_cells {block port_names} {
+    set control_nets {}
+    set pending {}
+    foreach name $port_names {
+        set port [$block findBTerm $name]
+        if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+            dict set control_nets [[$port getNet] getName] 1
+            lappend pending [$port getNet]
+        }
+    }
+    set cells {}
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential]} continue
+            if {[dict exists $cells [$inst getName]]} continue
+            set all_control 1
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal]} continue
+                set input_net [$input getNet]
+                if {$input_net eq "NULL" || ![dict exists $control_nets [$input_net getName]]} {
+                    set all_control 0
+                }
+            }
+            if {!$all_control} continue
+            dict set cells [$inst getName] $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    dict set control_nets [[$output getNet] getName] 1
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict values $cells]
+}
+
+set eco_db [ord::get_db]
+set eco_strengthened 0
+set eco_kept 0
+foreach inst [eco_control_cells $eco_block {scan_mode scan_en}] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*?)xp\d+(_ASAP7_.*)$} $master -> function suffix] || [$inst isDoNotTouch]} continue
+    if {[string match HB* $master]} continue
+    set stronger ""
+    foreach drive {x2 x1} {
+        if {[$eco_db findMaster $function$drive$suffix] ne "NULL"} {
+            set stronger $function$drive$suffix
+            break
+        }
+    }
+    if {$stronger eq ""} {
+        puts "eco: [$inst getName] $master has no full-drive twin and stays"
+        incr eco_kept
+        continue
+    }
+    puts "eco: [$inst getName] $master -> $stronger"
+    replace_cell [$inst getName] $stronger
+    incr eco_strengthened
+}
+puts "eco: $eco_strengthened fractional-drive cells strengthened, $eco_kept without a twin kept (cells driven by the scan controls alone)"
