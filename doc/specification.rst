@@ -1222,9 +1222,10 @@ database.
 ---------
 
 The compact level reuses the stage scripts. What differs (die, core, control
-column target, gap rule, global placement density and the floorplan check's
-utilization and gap bars) is set per outline in ``flow/outlines.tcl`` and
-chosen by ``OUTLINE=compact``; tile and macro positions, pin spans, and the
+column target, gap rule, global placement density, the core grid's M5
+pitch and the floorplan check's utilization and gap bars) is set per outline
+in ``flow/outlines.tcl`` and chosen by ``OUTLINE=compact``, and the level's
+ECO round adds ``eco/compact_drive_slew.tcl`` (section 13.11); tile and macro positions, pin spans, and the
 grid and bump positions are computed from the outline by query in the
 existing scripts. The released outline's row gives the released figures, so
 the released levels' layouts are unchanged. The level's netlist is
@@ -1262,3 +1263,34 @@ hand-off views, read-back and budget top               as released
 BIST and TAP tables of the integration notes           generated from the shipping netlists, or recorded
                                                        equal to the released ones by comparison
 =====================================================  ==================================================
+
+13.11 Attempts made
+-------------------
+
+=======  =================================================  ==================================================
+Run      Change                                             Result at sign-off
+=======  =================================================  ==================================================
+r19      the plan as written                                drop 2.58% on VDD at a clock buffer beside lane 0's
+                                                            even bank, over the 2.4% bar; all else passed,
+                                                            setup +82.0 ps, hold +5.4 ps
+r20      the grid: core M5 pairs every 2.7 um in place of   drop 2.01% (VDD) and 2.05% (VSS); setup +45.3 ps,
+         5.4 um (compact outline only)                      hold +3.6 ps; slew over the limit on ten pins of
+                                                            one chain behind ``scan_mode``
+r21      the ECO round strengthens the fractional-drive     release run (``runs/r21_release_1_3.rst``)
+         cells that only the scan controls drive
+=======  =================================================  ==================================================
+
+The grid change departs from the order of section 13.5, which put wider M8
+and M9 straps first: the kit caps M8 and M9 straps at 2.0 um, and straps
+wider than 1.0 um need 1.0 um of spacing, which leaves at most about 12%
+more conductance in the 5.4 um pitch. Halving each layer's resistance in
+the flow's estimate, calibrated on r19 (2.56% against sign-off's 2.58%),
+showed the rails as the largest share at the worst VDD point, and the rails
+are fed by the M5 pairs. The cost in M5 tracks was read at global route:
+M5's resources fell by 7% and its usage stayed at 18.8%; M7 rose from 14.3%
+to 15.4%. The placement moved with the grid, and P6's margin fell from 73.4
+to 35.6 ps with the router's extraction.
+
+The slew miss of r20 comes from repair_timing's rebuffers on a net that
+every mode holds constant, which the flow's repair does not see; section
+13.9's ECO round for the compact level gives those cells their x2 twins.

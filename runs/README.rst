@@ -39,6 +39,8 @@ r18  release       44,234 cells  +57.9     0         +5.5       0         0     
 r18  release       44,654 cells  +30.6     0         +5.1       0         0        7,653            r18_release_1_2.rst
 r18  release       44,116 cells  +57.9     0         +5.4       0         0        7,655            r18_release_1_2.rst
 r18  release       44,605 cells  +30.8     0         +5.3       0         0        7,657            r18_release_1_2.rst
+r19  sign-off      44,116 cells  +82.0     0         +5.4       0         0        7,662            r19_r20_compact.rst
+r20  sign-off      44,116 cells  +45.3     0         +3.6       0         0        7,650            r19_r20_compact.rst
 ===  ============  ============  ========  ========  =========  ========  =======  ===============  =======================
 
 Setup and hold of r01 and r02 are the router's own figures after the repair
@@ -76,3 +78,8 @@ r18 is release 1.2, one ``make release`` call from a clean clone of d27ee7a
 that built and released the four levels in the order of the rows: the
 released grade, the 1.2 GHz grade and their ECO 1 levels, with the same
 final DEFs as r16 and r17.
+r19 and r20 are the first layouts of the compact outline
+(``delphinium_cdr_compact``, 254.88 x 63.72 um), each signed off once in a
+working build: r19 failed sign-off's drop check (2.58% on VDD), which the
+M5 pairs every 2.7 um cured, and r20 failed its slew check on one chain
+behind ``scan_mode``, which the compact level's ECO round now strengthens.
