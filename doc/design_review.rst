@@ -238,4 +238,30 @@ E6   passed: r17 sign-off ``slack`` and ``constrained`` at both ECO levels
 E7   done: specification, section 12.6; runs r17 and r18
 E8   passed: no hold cell added; r17 sign-off hold +5.4 ps and +5.3 ps at
      FF in every mode
+C1   done: placement density 0.75 for the compact outline; r19 placed at
+     72.8% with no region over the plan's 85% (``runs/r19_r20_compact.rst``)
+C2   passed: r19 cell area by region after placement, band 77%, rows above
+     the band 67%, below 69%, control column 63%
+C3   passed: the floorplan check on r19 to r21, shortest row 9.67 um against
+     the 8 um bar
+C4   passed: CI at 2cd8224 ran sign-off's early check on the placed DEF of
+     the compact level, the 1.2 GHz grade and both ECO levels (15 of 15)
+C5   done: r19 and r20 stage tables, P5 57.3 ps and P6 35.6 ps in r20
+C6   done: the feed points lie on the M9 straps inside the die, held to the
+     grid by the floorplan check; the level's integration tables give the
+     bumps and the overhang (``doc/integration.rst``, section 9)
+C7   passed: the estimate with the macros' own power and r19's instance power
+     read 2.56% against sign-off's 2.58%; sign-off ran on the first compact
+     layout (r19, failed at 2.58%) and on r20 (2.05%)
+C8   done: M8 and M9 could not widen past the kit's 2.0 um; the M5 change was
+     judged at global route with the M5 and M7 usage before and after (r20)
+C9   passed: no overflow at global route in r19 and r20; tightest tiles 107%
+     and 110% against r18's 107%
+C10  passed: the released floorplan and grid rebuilt with the new scripts
+     equal r18's; r21's four released final DEFs equal r18's byte for byte
+C11  passed: the floorplan check holds die, supply straps and bump pitch, and
+     failed on a moved bump and on the released outline against the compact
+     bars; SLVT, chains and hold buffers are own checks
+C12  done: specification, section 13.1
+C13  done: specification, section 13
 ===  ==========================================================================

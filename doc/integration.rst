@@ -658,3 +658,80 @@ four-state and two-state builds. Any other simulator needs the same wrappers,
 a clock-to-Q delay of its own or SDF timing. Verilator also needs
 ``--timing``, and with these delays the r07 netlist took 11 minutes to build
 (C++ at -O0) and 16 minutes to run.
+
+9. The compact outline
+======================
+
+``delphinium_cdr_compact`` ships the function of the ECO 1 levels (the
+released RTL with ``eco/eco1_rtl.patch``) laid out anew in a die of 254.88
+x 63.72 um, 77% of the released die (specification, section 13). For the
+chip it differs from ``delphinium_cdr_eco1`` in its outline, pin positions,
+bumps and straps, clock latency, chain order and timing views. Its ports,
+registers, modes, port budgets, TAP instructions and BIST are those of the
+ECO 1 levels, and sections 5 to 8 hold for it with its own tables. Its
+hand-off views are written into ``build/flow_compact/handoff`` by ``make
+views OUTLINE=compact``, with the chain file of its own layout. The tables
+below are written by ``make integration-tables OUTLINE=compact`` into
+``doc/integration_tables_compact.rst``.
+
+9.1 Supply and bumps
+--------------------
+
+The grid is that of section 2 but for the M5 pairs that feed the rails,
+which stand every 2.7 um in place of 5.4 um, since the rows beside the
+banks drew the most drop (specification, section 13.5). The M9 straps are
+listed below.
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. supply begin
+   :end-before: .. supply end
+
+The die is too short for two rows of 16 um pads on the 50 um grid: the
+bumps of the north row and of the south row each overhang the die edge by
+1.14 um, and their feed points lie on the M9 straps inside the die. The
+bumps that sign-off's analysis assumed, and the block's place on the chip's
+bump grid, are below. As in section 2, a copy mirrored east to west keeps
+each bump on its rail.
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. bumps begin
+   :end-before: .. bumps end
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. grid begin
+   :end-before: .. grid end
+
+9.2 Pins
+--------
+
+The pins keep the edges, layers, order and shape of section 4 in the
+shorter spans.
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. pins begin
+   :end-before: .. pins end
+
+9.3 Clock latency
+-----------------
+
+Measured as in section 5.1, on the compact level's final database.
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. latency begin
+   :end-before: .. latency end
+
+9.4 BIST status and TAP streams of the shipping netlists
+--------------------------------------------------------
+
+``make test-notes`` was run on the final netlist of each level that ships
+the RTL of ECO 1. For ``delphinium_cdr_eco1`` (the netlist of run r18) the
+tables equal those of sections 8.3 and 8.4, which come from the released
+netlist of run r12, in every row; only the run named in the captions
+differs (compared line by line, run r19). The tables of
+``delphinium_cdr_1200_eco1`` are in ``doc/integration_test_tables_1200_eco1.rst``:
+the same status words, with the BIST done after 3,261 ``core_clk`` cycles
+at 0.8333 ns, so that the sixth status scan in place of the seventh reads
+it; the TAP streams differ only in that step count. Those of
+``delphinium_cdr_compact`` (the netlist of run r21) are in
+``doc/integration_test_tables_compact.rst`` and equal those of sections 8.3
+and 8.4 in every row, compared line by line.
