@@ -41,6 +41,11 @@ r18  release       44,116 cells  +57.9     0         +5.4       0         0     
 r18  release       44,605 cells  +30.8     0         +5.3       0         0        7,657            r18_release_1_2.rst
 r19  sign-off      44,116 cells  +82.0     0         +5.4       0         0        7,662            r19_r20_compact.rst
 r20  sign-off      44,116 cells  +45.3     0         +3.6       0         0        7,650            r19_r20_compact.rst
+r21  release       44,234 cells  +57.9     0         +5.5       0         0        7,651            r21_release_1_3.rst
+r21  release       44,654 cells  +30.6     0         +5.1       0         0        7,653            r21_release_1_3.rst
+r21  release       44,116 cells  +57.9     0         +5.4       0         0        7,655            r21_release_1_3.rst
+r21  release       44,605 cells  +30.8     0         +5.3       0         0        7,657            r21_release_1_3.rst
+r21  release       44,116 cells  +45.3     0         +3.6       0         0        7,650            r21_release_1_3.rst
 ===  ============  ============  ========  ========  =========  ========  =======  ===============  =======================
 
 Setup and hold of r01 and r02 are the router's own figures after the repair
@@ -83,3 +88,9 @@ r19 and r20 are the first layouts of the compact outline
 working build: r19 failed sign-off's drop check (2.58% on VDD), which the
 M5 pairs every 2.7 um cured, and r20 failed its slew check on one chain
 behind ``scan_mode``, which the compact level's ECO round now strengthens.
+
+r21 is release 1.3, one ``make release`` call from a clean clone of 3795d40
+over the five levels in the order of its rows, with the same final DEFs as
+r18 for the first four. The compact level's layout in that call was killed
+for memory; the level ran its three make targets in the same clone after it
+(record of r21).
