@@ -98,7 +98,11 @@ cut short. About 26 GB of old scratch and release folders outside the
 clone were deleted, and the missing steps ran again in the clone from 09:56
 (the own checks of the 1.0667 GHz ECO level had passed before the disk
 filled, so only its layout reports, views and read-back ran again, from
-10:17).
+10:17). All of them passed. At every level the read-back of the twelve mode
+and corner constraints came within 0.001 ps of sign-off's slack with no
+unconstrained endpoint, and the budget top read 93 ports met, 23
+pessimistic (the model's missing case analysis) and 4 with no model check,
+as released.
 
 ==============================  ===========  ================================================
 Level                           Own checks   Layout reports, views and read-back
@@ -106,10 +110,10 @@ Level                           Own checks   Layout reports, views and read-back
 ``delphinium_cdr``              10 of 10     passed; read-back within 0.001 ps of sign-off's
                                              slack in every mode and corner
 ``delphinium_cdr_1200``         10 of 10     passed, as above
-``delphinium_cdr_eco1``         12 of 12     running again when this was written
-``delphinium_cdr_1200_eco1``    12 of 12     running again when this was written
+``delphinium_cdr_eco1``         12 of 12     passed again at 10:27, as above
+``delphinium_cdr_1200_eco1``    12 of 12     passed again at 10:28, as above
                                 (again)
-``delphinium_cdr_compact``      12 of 12     running again when this was written
+``delphinium_cdr_compact``      12 of 12     passed again at 10:37, as above
                                 (again)
 ==============================  ===========  ================================================
 
