@@ -61,7 +61,7 @@ delphinium_cdr_compact,bench_cycles,21332
 delphinium_cdr_compact,bench_lock_rms_error,5.299
 delphinium_cdr_compact,bench_settled_fraction,0.885649
 delphinium_cdr_compact,bench_symbols_per_lane_cycle,1
-delphinium_cdr_compact,cell_area_um2,7650.08
+delphinium_cdr_compact,cell_area_um2,7650.2
 delphinium_cdr_compact,core_area_um2,15557.4
 delphinium_cdr_compact,die_area_um2,16241
 delphinium_cdr_compact,excepted_endpoints,776
@@ -74,7 +74,7 @@ delphinium_cdr_compact,power_mw,85.2862
 delphinium_cdr_compact,setup_slack_ns,0.045275
 delphinium_cdr_compact,synth_cells,44116
 delphinium_cdr_compact,timed_endpoints,94388
-delphinium_cdr_compact,wire_length_um,370444
+delphinium_cdr_compact,wire_length_um,370429
 delphinium_cdr_eco1,bench_bist_cycles,3945
 delphinium_cdr_eco1,bench_cycles,21332
 delphinium_cdr_eco1,bench_lock_rms_error,5.299
