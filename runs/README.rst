@@ -46,6 +46,16 @@ r21  release       44,654 cells  +30.6     0         +5.1       0         0     
 r21  release       44,116 cells  +57.9     0         +5.4       0         0        7,655            r21_release_1_3.rst
 r21  release       44,605 cells  +30.8     0         +5.3       0         0        7,657            r21_release_1_3.rst
 r21  release       44,116 cells  +45.3     0         +3.6       0         0        7,650            r21_release_1_3.rst
+r22  sign-off      44,234 cells  +57.9     0         +5.5       0         0        7,651            r22_r23_release_1_3.rst
+r22  sign-off      44,654 cells  +30.6     0         +5.1       0         0        7,653            r22_r23_release_1_3.rst
+r22  sign-off      44,116 cells  +57.9     0         +5.4       0         0        7,655            r22_r23_release_1_3.rst
+r22  sign-off      44,605 cells  +30.8     0         +5.3       0         0        7,657            r22_r23_release_1_3.rst
+r22  sign-off      44,116 cells  +45.3     0         +3.6       0         0        7,650            r22_r23_release_1_3.rst
+r23  release       44,234 cells  +57.9     0         +5.5       0         0        7,651            r22_r23_release_1_3.rst
+r23  release       44,654 cells  +30.6     0         +5.1       0         0        7,653            r22_r23_release_1_3.rst
+r23  release       44,116 cells  +57.9     0         +5.4       0         0        7,655            r22_r23_release_1_3.rst
+r23  release       44,605 cells  +30.8     0         +5.3       0         0        7,657            r22_r23_release_1_3.rst
+r23  release       44,116 cells  +45.3     0         +3.6       0         0        7,650            r22_r23_release_1_3.rst
 ===  ============  ============  ========  ========  =========  ========  =======  ===============  =======================
 
 Setup and hold of r01 and r02 are the router's own figures after the repair
@@ -94,3 +104,9 @@ over the five levels in the order of its rows, with the same final DEFs as
 r18 for the first four. The compact level's layout in that call was killed
 for memory; the level ran its three make targets in the same clone after it
 (record of r21).
+
+r22 is one ``make signoff SIGNOFF_SLOTS=1`` call and r23 one ``make release
+SIGNOFF_SLOTS=1`` call, each from its own clean clone of 4afd80c, run side
+by side over the five levels in the order of their rows. Every final DEF of
+both equals r21's; r22 recorded the compact level's figures on its final
+database (record of r22 and r23).
