@@ -175,6 +175,53 @@ C13  Small figure and citation errors (63.93, the column  low       Corrected in
      width, 1.74 um, P0's section)
 ===  ===================================================  ========  ==================================================  ==========================================
 
+The plan of the low-power level (specification, section 14) was reviewed
+once, before the RTL changed, by a reviewer who had no part in it and read
+only the requirements, the specification and the change request. Its
+findings are L1 to L14. The reviewer recomputed the power per clock pin,
+the breakdown's sums, the gated pins' power, the write gates' saving and
+the logic estimates, and found them right over sign-off's run. Section 14
+was revised for every finding before the RTL change was made. The plan
+then reviewed also gated the input skid entries; L4 took them out.
+
+===  ===================================================  ========  ==================================================  ==========================================
+No.  Failing case                                         Severity  Fix                                                 Cover
+===  ===================================================  ========  ==================================================  ==========================================
+L1   Sign-off's run keeps the lanes running 10.8% of      high      Section 14.2 names sign-off's window; 14.3 gives    sign-off ``power`` and the power by group
+     the time; in a lane that runs without pause the                each estimate over the run and over the running     of the level's run beside the compact
+     write gates alone give about 73 mW                             window; all macro gates and the logic gates are     level's
+                                                                    built
+L2   The fall-back rule was judged at placement, with     high      Judged after the clock tree with propagated         gate enable paths at SS in func, bist and
+     ideal clocks; the write gates had no figure, P0's              clocks; r23's P0 figure cited; capture added;       capture after the tree and after routing
+     base was miscited and capture was left out                     threshold from the extraction offset; a write
+                                                                    gate takes a stronger drive
+L3   The FIFOs' valid flags behind an entry's load        high      Section 14.6 gives each group's enable; only the    proof of the level's RTL against ECO 1's
+     enable would stall a pop; register map enables                 entries are gated, the valid flags stay free;       with the scan inputs free; ``bunched``,
+     were vague; the text contradicted itself                       the lane registers change only on a bus write       ``stoprestart``, ``discard``, ``resets``
+L4   The skid entries are the sample input port's         medium    Skid entries not gated; the FIFO head entries'      sign-off ``slack`` and port checks; P5 and
+     registers (input budget, port latency); the FIFO               write data and P5's threshold start behind gates    the write data paths in the stage table
+     entries and thresholds gain gated clocks                       that the tree balances
+L5   The proof's conditions were not stated; capture      medium    The proof leaves ``scan_en`` and ``scan_mode``      proof; strict capture check on seeds 1 to
+     is not compared with ECO 1's RTL; an added edge                free; strict capture compares the level with its    3; power by pin
+     changes no macro contents                                      RTL; extra edges are seen in the power by pin
+L6   "Every stage" of the fractional-drive bar was        medium    Stages named; synthesis bars them already; hold     count of ``*xp*`` cells in the final
+     ambiguous and its reason and cost not given                    buffers kept                                        database; floorplan check; tree power
+L7   Electrical repair with the scan controls free        medium    It runs after setup repair and before hold repair;  sign-off ``electrical``; shift hold at FF
+     could add cells that no later hold step sees                   the modes are read again before hold repair
+L8   The segment contexts' saving was understated         medium    0.4 mW over the run and 3.6 mW in a running lane    none; listed in section 14.6
+     (0.385 mW, 3.6 mW in a running lane)                           stated; left out for P6's margin and named as the
+                                                                    next candidate
+L9   Sign-off's power might charge gated clock pins at    medium    The breakdown reads each macro clock pin's          power by group of the level's run
+     the clock's rate                                               activity and holds it to the enable's duty
+L10  The gate's delay had no source; an ICGx1 may be too  low       ICGx8DC for the macro gates (ICGx1 takes about      clock slew at SS; arrival at the macro
+     weak for the 25 fF pin                                         130 ps at SS)                                       pins after the tree
+L11  The ECO round was ambiguous                          low       Section 14.7 names the released edits only          the level's ECO log
+L12  The tap approach departed from the change request    low       Section 14.4 gives the reason and the corner        arrival at the macro pins; hold at FF
+     without a reason
+L13  Citations and figures missing or wrong               low       Corrected in section 14                             none beyond reading the section
+L14  The plan was silent on the release's other items     low       Section 14.10                                       the release run's record and CI's time
+===  ===================================================  ========  ==================================================  ==========================================
+
 2. Status of the covers
 =======================
 

@@ -1294,3 +1294,331 @@ to 35.6 ps with the router's extraction.
 The slew miss of r20 comes from repair_timing's rebuffers on a net that
 every mode holds constant, which the flow's repair does not see; section
 13.9's ECO round for the compact level gives those cells their x2 twins.
+
+14. Low-power derivative: ``delphinium_cdr_lowpower``
+=====================================================
+
+14.1 Scope
+----------
+
+The low-power level is the shipping function laid out in the compact
+outline with clock gates that stop the macros' clocks between accesses and
+the clocks of the logic's largest register groups between loads. Its
+outline, per-outline settings, pins, macro band, grid and bumps, clocks,
+modes and constraints are those of ``delphinium_cdr_compact`` (section 13).
+Its limits are the compact level's plus a goal of at most 70.0 mW on the
+workload's power (``signoff/delphinium_cdr_lowpower.limits.toml``). The
+five released levels, the RTL in ``rtl/`` and ``eco/eco1_rtl.patch`` do not
+change: the level's RTL is the released RTL with ECO 1's patch and then
+``eco/lowpower_rtl.patch`` applied, in ``build/lowpower/rtl``.
+
+14.2 Where the power goes
+-------------------------
+
+Sign-off's power is the mean over the whole ``workload`` run of the
+testbench (21,332 core cycles, 20.0 us) on the final netlist, at the
+typical corner. The compact level reads 85.29 mW (run r23). The table
+splits it by group, from sign-off's power of each instance and the
+activity of each pin (``scripts/power_breakdown.py``).
+
+=============================================  ===========  ========
+Group                                          Power (mW)   Share
+=============================================  ===========  ========
+Bank read clocks ``rclk`` (8 pins)             22.94        26.9%
+Bank write clocks ``wclk`` (8 pins)            22.94        26.9%
+Coefficient RAM clocks ``clk`` (4 pins)        11.47        13.5%
+Macros, other pins (leakage 1.55 mW)           1.62         1.9%
+Macro estimate of the limits (12 x 1.2 mW)     14.40        16.9%
+Clock tree and clock gates                     3.19         3.7%
+Flip-flops and latches                         7.98         9.3%
+Combinational logic                            0.75         0.9%
+Block                                          85.29        100%
+=============================================  ===========  ========
+
+The macro views charge 1.345 pJ on every edge of a clock pin, enabled or
+not, so each clock pin draws 2.87 mW at 1.0667 GHz. The run keeps every
+lane running for only part of its length: each lane's datapath gate is
+open 10.8% of the time (about 2,300 cycles), and ``symbols_per_lane_cycle``
+is counted over that window. The enables read as below over the whole
+run; within the running window a lane reads in most cycles.
+
+=========================  ===============  ============================
+Pin                        Duty             Gated clock power (mW)
+=========================  ===============  ============================
+bank ``ren_in``            8.4% to 9.6%     about 0.26 a pin
+bank ``wen_in``            1.7% to 1.8%     about 0.05 a pin
+RAM ``ce_in``              10.2%            about 0.29 a pin
+=========================  ===============  ============================
+
+The logic (all but the macros) draws 11.92 mW. Its ten largest units are
+below, lanes summed, with the part that the registers' clock pins draw
+(cell energy per clock edge times the clock's rate) and each unit's share
+of the clock tree divided over the clock pins it feeds, which is not in
+the unit's total.
+
+===================================  ==========  ==========  ==========  =================
+Unit                                 Power (mW)  Clock pins  Tree share  Registers gated
+===================================  ==========  ==========  ==========  =================
+ingress (``u_ingress``)              3.65        3.53        1.24        0 of 2,620
+registers (``u_csr``)                1.32        1.28        0.47        0 of 955
+sample buffer control                1.10        0.94        0.59        0 of 696
+interpolator                         0.61        0.26        0.12        1,744 of 1,744
+coefficient store                    0.39        0.36        0.20        0 of 264
+segment contexts                     0.38        0.30        0.14        2,060 of 2,061
+merge                                0.37        0.35        0.14        0 of 259
+lane control                         0.29        0.29        0.11        0 of 212
+bridge                               0.18        0.16        0.06        0 of 149
+slicer and loop filter               0.24        0.08        0.04        592 of 592
+===================================  ==========  ==========  ==========  =================
+
+The clock tree itself draws 3.17 mW, mostly in switching its wires. The
+logic's leakage is 0.08 mW. The logic's power is therefore the clock pins
+of registers that sit on the free-running clock and load rarely: the
+ingress holding registers and the register map.
+
+14.3 Macro clock gates
+----------------------
+
+Every macro clock pin is driven by a clock gate of its own inside its
+wrapper, enabled by that port's enable, the output of the BIST multiplexer
+after ECO 1's scan block. The enables still reach the macros.
+
+==============================  =============  ====================================================  ===========
+Wrapper gate                    Drives         Enable                                                Test enable
+==============================  =============  ====================================================  ===========
+``cdr_sram_1r1w.u_write_gate``  bank ``wclk``  ``selected_write_enable & ~(scan_mode | scan_en)``    tied low
+``cdr_sram_1r1w.u_read_gate``   bank ``rclk``  ``selected_read_enable & ~scan_en``                   tied low
+``cdr_sram_1rw.u_clock_gate``   RAM ``clk``    ``selected_enable & ~scan_en``                        tied low
+==============================  =============  ====================================================  ===========
+
+The gates are ``cdr_clock_gate``, whose latch keeps the gated clock free of
+glitches. The layout gives them the kit's strongest drive (ICGx8DC), since
+an ICGx1 takes about 130 ps at SS to drive the macro pin's 25 fF. BIST's
+writes and reads pass through the same multiplexer, so the gates pass them.
+A macro whose clock is stopped keeps its read data, as section 12.2 states
+for a macro that is not enabled.
+
+The estimates below are over sign-off's whole run and over the window in
+which all four lanes run, taken from section 14.2 with the running window
+scaled from the datapath gates' 10.8%. The new gates' own clock pins add
+about 0.2 mW.
+
+=============================================  ==============  ===============
+Change                                         Whole run (mW)  Running (mW)
+=============================================  ==============  ===============
+compact level                                  85.3            about 110
+write gates only                               62.7            about 73
+write, read and RAM gates                      31.6            about 69
+all macro gates and the logic gates of 14.6    about 27        about 65
+=============================================  ==============  ===============
+
+The write gates alone meet the goal on sign-off's run, but not in a lane
+that runs without pause. The read and RAM gates save another 31 mW over
+the run, because the lanes read in about 9% of its cycles, and in an idle
+or stalled lane they stop all three macros' clocks; in a running lane they
+save about 4 mW. They need no clock-tree change beyond that of the write
+gates (section 14.4). All three are therefore gated.
+
+14.4 Gate timing
+----------------
+
+The macros' clock pins are not on the register tree. The tree builder would
+put them on a tree of their own, clocked well ahead of the registers, so
+the clock tree step takes them off before the tree and then hangs each
+macro on a buffer of its own (its tap), fed from the tree net whose arrival
+lies nearest to about 50 ps ahead of the registers' mean
+(``MACRO_TAP_LEAD``), chosen at SS in func. With the gates, each macro's
+tap feeds its gates' clock inputs, and the tap is chosen from the arrival
+at the macro pin through the gate, so the macro pins keep the lead they
+had. The change request's register tree through the gates would clock the
+macros with the registers and take the lead away from the read path (P1).
+
+The gates' timing is judged after the clock tree, with propagated clocks,
+and again after routing, at SS with 5% OCV and 28 ps of uncertainty in
+func, bist and capture, and hold at FF.
+
+* Enable setup. Each enable is the macro's own enable pin plus a short wire
+  to the gate beside the pin. The gate's clock input arrives ahead of the
+  macro pin by the gate's delay (about 35 ps at SS), and its latch's setup
+  is about 45 to 55 ps against the macro's 50 ps on its enable. The read
+  and RAM gates' enables end P0, whose compact margin is 71.3 ps at SS
+  (run r23, ``flow/stage_slack.tcl`` with the router's extraction), so
+  they are expected to keep about 40 to 60 ps. The write enables start in
+  the ingress holding registers and carry more margin.
+* Latency and skew. The address and data registers that feed a macro are
+  on the register tree, some behind the new gates of section 14.6, so the
+  skew between them and the macro pin is the lead plus the tree's skew.
+* Hold at the macro pins, at FF, keeps the lead, since the tap is chosen
+  from the arrival through the gate. Hold at the gates' enable pins is
+  checked against the gates' early clock.
+
+If after the clock tree an enable path of a read or RAM gate keeps less
+than 20 ps at SS (the router's extraction reads about 8 ps below
+sign-off's, and the macros' 10% derate is in both), those gates are
+dropped and only the write gates kept; that is one attempt of section
+14.9. A write gate that misses takes a stronger drive or a lead closer to
+the registers' mean.
+
+14.5 Test
+---------
+
+The macro gates' test enables are tied low, so each gate passes exactly
+the edges at which its port is enabled, in every mode.
+
+=========  ==================================================================
+Mode       Macro clocks
+=========  ==================================================================
+shift      every enable is low (ECO 1), so no edge reaches a macro and the
+           macros and their read data hold through every load and unload
+capture    the read and chip enables pass the edges of ECO 1's reads; no
+           write edge passes, since ``scan_mode`` holds every write enable
+           low
+bist       the gates pass the edges of BIST's reads and writes
+func       the gates pass the edges of the datapath's reads and writes
+=========  ==================================================================
+
+A test enable on ``scan_en`` would instead pass every shift edge to the
+macros with their enables low, which changes nothing in them but draws
+their clock power in shift. With the test enable tied low the gates'
+latches are not on a chain, and their enables are observed at the macros'
+enable pins, which capture does not observe either (section 12.3).
+
+The gates of section 14.6 follow the lanes' gates (section 7): their test
+enable is ``scan_en``, so every chain shifts through them.
+
+14.6 Logic recovery
+-------------------
+
+The holding FIFO entries and the register map load rarely but are clocked
+every cycle. Each of their register groups gets a clock gate of its own,
+enabled by the group's load condition ORed with the synchronized reset, as
+the lanes' gates are (section 5.2), with the test enable on ``scan_en``.
+The registers keep their load conditions as well, so a gated register
+loads exactly as before, and the valid flags stay on the free-running
+clock.
+
+==========================================  =========  =======  ==============  =============================================
+Register group                              Registers  Gates    Estimate (mW)   Enable besides the reset
+==========================================  =========  =======  ==============  =============================================
+lane holding FIFO head entries              4 x 259    4        1.4             pop with the tail valid, or push into an
+                                                                                empty or popping head
+lane holding FIFO tail entries              4 x 259    4        1.4             push into a full head that does not move
+register map, lane registers                4 x 171    4        0.9             a write to the lane's registers
+register map, coefficient holding words     4 x 32     4        0.2             a write to the lane's low coefficient word
+==========================================  =========  =======  ==============  =============================================
+
+The lane registers and holding words are written only by the bus, and the
+FIFO entries only by push and pop, so each enable covers every change of
+its registers. The estimates take each group's clock-pin power from
+section 14.2 and add the part of the tree below each gate that stops with
+it. They come to about 3.9 mW, 33% of the logic's 11.9 mW, against an own
+target of at least 10%.
+
+The rest of the logic stays as it is:
+
+* The input skid entries (2 x 261 registers, about 0.7 mW) take
+  ``smp_data`` and load on ``smp_valid``, whose input budget leaves little
+  time for a gate's setup, and a gate would change the latency of the
+  input port registers.
+* The segment contexts already sit behind the lanes' datapath gates. Gated
+  per segment they would save about 0.4 mW over sign-off's run and about
+  3.6 mW in a running lane, but each gate's enable is the P7 write-back's
+  segment match, next to P6, the stage with the least margin (35.6 ps in
+  run r20). They are the next candidate if the running window's power
+  becomes a target.
+* The sample buffer control's registers load in most running cycles.
+* Drive and threshold changes on cells with slack would not pay: the
+  logic's leakage is 0.08 mW, SLVT cells are 2.4% of the cells, and
+  combinational logic draws 0.75 mW.
+
+The new gates put clock-gating checks on the FIFOs' push and pop, which
+come from the lanes' ``blk_ready`` a few gates deep, and on the register
+map's decoded write. The FIFO head entries feed the banks' write data, and
+the lane registers feed P5 (the thresholds), so those paths now start
+behind a gate whose subtree the tree balances with the rest.
+
+14.7 Flow
+---------
+
+The level's flow is the compact level's with these changes, chosen by
+``OUTLINE=lowpower`` in ``flow/outlines.tcl``:
+
+* Each macro clock gate takes the ICGx8DC master and is placed by query
+  beside its macro's clock pin, just outside the keep-out, before
+  legalization.
+* The clock tree step keeps a gated macro pin on its gate and hangs the
+  gate's clock input on the macro's tap (section 14.4). The gates of
+  section 14.6 stay on the register tree, which builds their gated clocks.
+* Fractional-drive cells (``*xp*``) are barred in placement, in the clock
+  tree and in every repair (electrical, setup and hold, in the tree, route
+  and ECO stages), not in placement alone; repair in the compact level
+  placed 7,674 ``INVxp33`` and left the slew miss of run r20. Hold repair
+  keeps the kit's delay cells (``HB*``), which exist in fractional drive
+  only. Synthesis bars them already.
+* After setup repair and before hold repair in the clock tree and routing
+  stages, electrical repair runs once more with ``scan_en`` and
+  ``scan_mode`` free in every mode, so that slew and load on nets that every
+  mode holds constant are repaired where they arise. Only electrical repair
+  runs with the controls free; the modes are then read again, and hold
+  repair and every later step time them as before.
+* The ECO round runs the released levels' edits
+  (``eco/scan_control_slew.tcl``) and not ``eco/compact_drive_slew.tcl``.
+
+14.8 Verification
+-----------------
+
+=====================================================  ==================================================
+Test or run                                            Pass condition
+=====================================================  ==================================================
+locked testbench, coverage and mutants on the          as released, in every run
+level's RTL (also lock, design and bench in CI)
+proof of the level's netlist against its RTL           equal
+proof of the level's RTL against ECO 1's, with         equal for every register and port; the macros'
+``scan_en`` and ``scan_mode`` free and the gates       clock pins, which the tool cannot equate, by the
+read as enables                                        comparison below
+macro access comparison over every bench run           each macro's accesses (enables, address and data
+against ECO 1's RTL (``make macro-access``)            at every edge that reaches it with an enable high)
+                                                       equal; no gated edge with its enable low; fails on
+                                                       a mutant that drops a write edge
+sign-off of ``delphinium_cdr_lowpower``                SIGNOFF PASS, ``power_mw`` at most 70.0
+own checks of the ECO levels on the level's database   floorplan, chains, scan, SLVT share, hold buffers
+                                                       by mode, shift with the macros held, strict
+                                                       capture on seeds 1 to 3 against the level's RTL,
+                                                       four-state, BIST through the TAP, drop at 1.25 x
+power by group beside the compact level's              from the level's sign-off (section 14.2 method),
+                                                       with each macro clock pin's activity equal to its
+                                                       enable's duty
+gate timing after the clock tree and after routing     enable setup at SS in func, bist and capture,
+                                                       arrival at the macro pins, hold at the macro pins
+                                                       at FF
+fractional-drive cells in the final database           none but hold buffers
+released levels                                        final DEFs byte for byte those of r23
+hand-off views, read-back and budget top               as released
+=====================================================  ==================================================
+
+Capture through the gates is covered by the strict capture check, which
+compares every flop and macro word with the level's RTL, and that RTL is
+compared with ECO 1's by the proof. An extra edge that reaches a macro
+with its enable low changes nothing in it and is seen only in the power
+by pin.
+
+14.9 Attempts
+-------------
+
+The first attempt is this plan. The power goal needs the write gates
+alone on sign-off's run; the read gates and the logic's gates are dropped
+only on the timing rule of section 14.4. If the goal is missed after
+three different, well-founded attempts, the best figure stays in the
+pending list with its cause.
+
+14.10 Build and release
+-----------------------
+
+A sixth level needs a sixth sign-off in ``make signoff`` and ``make
+release``. Two sign-offs beside the layouts ran out of the build machine's
+48 GiB over five levels (run r21), so one sign-off runs at a time by
+default (``SIGNOFF_SLOTS``), and the outline levels' layouts run one after
+the other. ``scripts/memory_peak.sh`` samples the machine's memory every
+5 s through each call and prints its peak, which the run record gives. CI
+gains the level's early check, its function checks and its floorplan and
+scan rules, and its time is recorded on an otherwise idle machine.
