@@ -81,6 +81,7 @@ job = [
     "control_rule: off",
     "constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}",
     f"hints: {quoted(hints)}",
+    *([f"clock_gates: {os.environ['EQUIV_CLOCK_GATES']}"] if os.environ.get("EQUIV_CLOCK_GATES") else []),
     f"budget_wall_s: {setting('EQUIV_WALL_S')}",
     f"threads: {setting('THREADS')}",
     "report_json: report.json",

@@ -67,6 +67,10 @@ EQUIV_CLOCKS     ?= core_clk ahb_hclk jtag_tck
 EQUIV_CONSTANTS  ?= scan_en=0
 EQUIV_SCAN_PORTS ?= scan_out
 
+# as_enables lets a clock gate of the netlist stand for a register enable of
+# the reference; empty compares clock gates as cells.
+EQUIV_CLOCK_GATES ?=
+
 # Reference: the RTL as word-level cells, without the scan outputs.
 EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) \
                   $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
@@ -83,6 +87,7 @@ EQUIV_RUN = EQUIV_DIR='$(EQUIV_DIR)' \
             EQUIV_CLOCKS='$(EQUIV_CLOCKS)' \
             EQUIV_CONSTANTS='$(EQUIV_CONSTANTS)' \
             EQUIV_SCAN_PORTS='$(EQUIV_SCAN_PORTS)' \
+            EQUIV_CLOCK_GATES='$(EQUIV_CLOCK_GATES)' \
             EQUIV_WALL_S='$(EQUIV_WALL_S)' \
             THREADS='$(THREADS)' \
             EQUIV_TOOL='$(EQUIV_TOOL)' \
@@ -107,6 +112,10 @@ SIM_NETLIST_TWOSTATE      ?= $(SIM_TOOL) verilate --binary --timing -j 4 \
 SIM_NETLIST_TWOSTATE_ARGS ?= +verilator+rand+reset+2 +verilator+seed+1
 SIM_NETLIST_BUILDS        ?= fourstate twostate
 export SIM_NETLIST_TWOSTATE SIM_NETLIST_TWOSTATE_ARGS SIM_NETLIST_BUILDS
+
+# Macro access traces of the ECO 1 and low-power RTL, one seed for both
+MACRO_ACCESS_SIM ?= $(SIM_TOOL) sim --seed $(SIM_SEED) --threads 4 --build-threads 4
+export MACRO_ACCESS_SIM
 
 # ------------------------------------------------------------------------------
 # Scan capture simulation
