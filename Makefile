@@ -31,10 +31,13 @@ endif
 # Outline levels: OUTLINE=compact names the 1.0667 GHz grade laid out anew in
 # the compact outline of flow/outlines.tcl (specification section 13), from
 # synthesis on, with the RTL that ECO 1's patch gives (OUTLINE_RTL_compact).
-OUTLINES            := compact
-OUTLINE             ?=
-OUTLINE_RTL_compact := eco1
-outline_suffix       = $(if $(OUTLINE),_$(OUTLINE))
+# OUTLINE=lowpower is the same outline with the macro clock gates of
+# specification section 14: its RTL takes the low-power patch after ECO 1's.
+OUTLINES             := compact lowpower
+OUTLINE              ?=
+OUTLINE_RTL_compact  := eco1
+OUTLINE_RTL_lowpower := eco1 lowpower
+outline_suffix        = $(if $(OUTLINE),_$(OUTLINE))
 
 ifneq ($(filter-out $(OUTLINES),$(OUTLINE)),)
 $(error OUTLINE=$(OUTLINE) is not one of $(OUTLINES))
@@ -47,8 +50,10 @@ endif
 
 LEVEL := $(TOP)$(grade_suffix)$(eco_suffix)$(outline_suffix)
 
-# The patch that gives the level's RTL: its ECO's, or its outline's
-RTL_PATCH := $(or $(ECO),$(OUTLINE_RTL_$(OUTLINE)))
+# The patches that give the level's RTL, applied in turn: its ECO's, or its
+# outline's. The patched copy is named after the last.
+RTL_PATCHES := $(or $(ECO),$(OUTLINE_RTL_$(OUTLINE)))
+RTL_PATCH   := $(lastword $(RTL_PATCHES))
 
 # Sign-off's supply bumps: the grades and their ECO levels share the released
 # outline's file, and an outline level has its own.
@@ -178,7 +183,8 @@ export FLOW_HOME
 
 layout_env = RESULTS_DIR='$(BUILD)' REPORTS_DIR='$(REPORT_DIR)' NETLIST='$(SYNTH_NETLIST)' \
              SDC_FILE='$(LAYOUT_SDC)' SDC_DIR='$(SDC_DIR)' MODES='$(MODES)' \
-             CORNERS='$(CORNERS)' THREADS='$(THREADS)' SCAN_HOOKS='$(SCAN_HOOKS)'
+             CORNERS='$(CORNERS)' THREADS='$(THREADS)' SCAN_HOOKS='$(SCAN_HOOKS)' \
+             $(if $(OUTLINE),OUTLINE='$(OUTLINE)')
 
 LAYOUT_SETTINGS = $(TOOL_VERSIONS) THREADS=$(THREADS) SCAN_HOOKS=$(SCAN_HOOKS) \
                   MODES=$(MODES) CORNERS=$(CORNERS) SDC=$(LAYOUT_SDC)
@@ -218,7 +224,7 @@ define layout_stage
 $(1): $$(word 1,$$(LAYOUT_CHAIN_$(1)))
 
 $$(STAMP_DIR)/$(1).sha256: $$(word 2,$$(LAYOUT_CHAIN_$(1))) flow/$$(or $$(LAYOUT_SCRIPT_$(1)),$(1)).tcl \
-        flow/settings.tcl flow/corners.tcl $$(LAYOUT_HOOKS_$(1)) $$(SDC_FILES) tools/tools.mk FORCE
+        flow/settings.tcl flow/corners.tcl flow/outlines.tcl $$(LAYOUT_HOOKS_$(1)) $$(SDC_FILES) tools/tools.mk FORCE
 	$$(call stamp,$$^,$(1) $$(LAYOUT_ENV_$(1)) $$(LAYOUT_SETTINGS))
 
 $$(word 1,$$(LAYOUT_CHAIN_$(1))): $$(STAMP_DIR)/$(1).sha256
@@ -708,6 +714,7 @@ $(REPORT_DIR)/6_final_drc.rpt: $(BUILD)/6_final.odb
 	@test -f $@
 
 $(STAMP_DIR)/eco.sha256: $(BUILD)/6_final.odb $(REPORT_DIR)/6_final_drc.rpt flow/eco.tcl flow/settings.tcl flow/corners.tcl \
+        flow/outlines.tcl \
         $(ECO_TCL) $(if $(ECO_TCL_$(OUTLINE)),eco/scan_control_slew.tcl) $(SDC_FILES) tools/tools.mk FORCE
 	$(call stamp,$^,eco $(ECO_SPEF) $(LAYOUT_SETTINGS))
 
@@ -728,13 +735,14 @@ $(BUILD)/7_eco.odb: $(STAMP_DIR)/eco.sha256
 eco-rtl: $(RTL_FILES)
 
 ifneq ($(RTL_PATCH),)
-$(ECO_RTL_DIR)/patch.sha256: $(RELEASED_RTL_FILES) eco/$(RTL_PATCH)_rtl.patch FORCE
-	$(call stamp,$^,$(RTL_PATCH) rtl)
+$(ECO_RTL_DIR)/patch.sha256: $(RELEASED_RTL_FILES) $(foreach patch,$(RTL_PATCHES),eco/$(patch)_rtl.patch) FORCE
+	$(call stamp,$^,$(RTL_PATCHES) rtl)
 
 $(RTL_FILES) &: $(ECO_RTL_DIR)/patch.sha256
 	rm -f $(ECO_RTL_DIR)/*.v
 	cp $(RELEASED_RTL_FILES) $(ECO_RTL_DIR)/
-	cd $(ECO_RTL_DIR) && patch -p2 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/$(RTL_PATCH)_rtl.patch
+	$(foreach patch,$(RTL_PATCHES),(cd $(ECO_RTL_DIR) && patch -p2 --quiet --no-backup-if-mismatch \
+	    < $(CURDIR)/eco/$(patch)_rtl.patch) &&) true
 	touch $(RTL_FILES)
 endif
 
@@ -801,6 +809,40 @@ $(ECO_PROOF_DIR)/passed: $(STAMP_DIR)/$(notdir $(ECO_PROOF_DIR)).sha256
 eco-proof: $(BUILD)/equiv/passed $(ECO_PROOF_DIR)/passed
 endif
 
+# The low-power level's netlist against ECO 1's RTL with the low-power
+# memory wrappers, scan_en and scan_mode free, and the netlist's clock gates
+# read as register enables. The macros' gated clock pins differ from ECO 1's
+# free-running ones by design, which the checker cannot equate, so the
+# reference keeps the gated wrappers and make macro-access compares the
+# macros' accesses. The proof thus shows that the logic's gates of
+# specification section 14.6 change no register and no port.
+ifeq ($(OUTLINE),lowpower)
+LOWPOWER_PROOF_DIR := $(BUILD)/lowpower_proof
+LOWPOWER_WRAPPERS  := cdr_sram_1r1w.v cdr_sram_1rw.v
+LOWPOWER_REFERENCE := $(foreach file,$(RTL_FILES),$(if $(filter $(LOWPOWER_WRAPPERS),$(notdir $(file))),$(file), \
+                        $(subst build/lowpower/rtl/,build/eco1/rtl/,$(file))))
+
+.PHONY: lowpower-proof
+lowpower-proof: $(LOWPOWER_PROOF_DIR)/passed
+
+$(LOWPOWER_PROOF_DIR)/passed: EQUIV_DIR := $(LOWPOWER_PROOF_DIR)
+$(LOWPOWER_PROOF_DIR)/passed: EQUIV_CONSTANTS :=
+$(LOWPOWER_PROOF_DIR)/passed: EQUIV_CLOCK_GATES := as_enables
+
+$(STAMP_DIR)/lowpower_proof.sha256: $(SYNTH_NETLIST) $(LOWPOWER_REFERENCE) $(EQUIV_JOB) tools/tools.mk \
+        $(SLOW_LIBS) $(MACRO_LIBS) FORCE
+	$(call stamp,$^,$(TOP) lowpower $(EQUIV_CLOCKS) $(EQUIV_SCAN_PORTS) $(TOOL_VERSIONS))
+
+$(LOWPOWER_PROOF_DIR)/passed: $(STAMP_DIR)/lowpower_proof.sha256
+	$(MAKE) eco-rtl ECO=eco1 OUTLINE=
+	@mkdir -p $(EQUIV_DIR)/in $(LOG_DIR)
+	rm -f $@
+	$(subst $(RTL_FILES),$(LOWPOWER_REFERENCE),$(EQUIV_REFERENCE)) > $(LOG_DIR)/lowpower_proof_reference.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/lowpower_proof_reference.log; exit 1; }
+	$(EQUIV_RUN) > $(LOG_DIR)/lowpower_proof.log 2>&1 || { tail -20 $(LOG_DIR)/lowpower_proof.log; exit 1; }
+	cp $< $@
+endif
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
@@ -861,6 +903,11 @@ design_eco1.json: design.json scripts/grade_design.py
 design_1200_eco1.json: design.json scripts/grade_design.py
 	python3 scripts/grade_design.py --design design.json --clock core_clk --period-ns 0.8333 \
 	    --rtl-dir build/eco1/rtl -o $@
+
+# The low-power level's description names the RTL with both patches.
+design_lowpower.json: design.json scripts/grade_design.py
+	python3 scripts/grade_design.py --design design.json --clock core_clk --period-ns 0.9375 \
+	    --rtl-dir build/lowpower/rtl -o $@
 
 # ------------------------------------------------------------------------------
 # Housekeeping
