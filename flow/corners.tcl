@@ -30,6 +30,16 @@ proc read_corners {corners} {
     set files {}
     foreach corner $corners { lappend files {*}[corner_libraries $corner] }
     foreach file [lsort -unique $files] { read_liberty $file }
+    bar_fractional_cells
+}
+
+# The bar of the outline's flow options. The kit's hold buffers come in
+# fractional drive only, so hold repair keeps them.
+source [file join $flow_dir outlines.tcl]
+proc bar_fractional_cells {} {
+    if {[outline_option bar_fractional] ne "all"} return
+    set_dont_use $::dont_use_cells
+    unset_dont_use [get_lib_cells HB*]
 }
 
 # ------------------------------------------------------------------------------
@@ -120,6 +130,22 @@ proc load_design {database tree_built {spef {}}} {
     define_scenes $spef
     set_wire_values
     if {$tree_built} { propagate_clocks }
+}
+
+# Every mode holds scan_mode constant, so repair in the modes never sees the
+# slew and load on its nets. Where the outline asks for it, electrical repair
+# runs once more with the scan controls free, ahead of hold repair, and the
+# modes are read again so that every later step times them as before.
+proc repair_constant_nets {} {
+    if {![outline_option repair_constants]} return
+    foreach mode $::modes {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+    set_mode [lindex $::modes 0]
+    repair_design
+    read_modes
+    propagate_clocks
 }
 
 proc report_scenes {title} {

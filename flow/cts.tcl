@@ -14,7 +14,20 @@ set block [ord::get_db_block]
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the registers. Their clock pins are taken off before the tree
-# and hung on the register tree after it.
+# and hung on the register tree after it. A pin behind a clock gate of the
+# memory wrapper stays on the gate, and the gate's clock input is taken off
+# and hung in its place.
+proc clock_gate_input {iterm} {
+    set net [$iterm getNet]
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        return [$inst findITerm CLK]
+    }
+    return ""
+}
+
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -25,7 +38,9 @@ foreach inst [$block getInsts] {
         set pin [sta::db_to_sta_pin $iterm]
         if {![sta::is_clock $pin]} continue
         set clock [get_name [lindex [get_property $pin clocks] 0]]
-        lappend macro_clock_pins [list $iterm [$net getName] $clock]
+        set load [clock_gate_input $iterm]
+        if {$load eq ""} { set load $iterm }
+        lappend macro_clock_pins [list $load [[$load getNet] getName] $clock $iterm]
     }
 }
 foreach entry $macro_clock_pins { [lindex $entry 0] disconnect }
@@ -141,8 +156,8 @@ set tap_delay   [env_or MACRO_TAP_DELAY 20]
 set trees       {}
 set macro_taps  {}
 foreach entry $macro_clock_pins {
-    lassign $entry iterm root_name clock
-    dict lappend macro_taps [[$iterm getInst] getName] $entry
+    lassign $entry iterm root_name clock pin
+    dict lappend macro_taps [[$pin getInst] getName] $entry
     if {![dict exists $trees $root_name]} {
         set nets [tree_nets [$block findNet $root_name] $tap_scene]
         set mean [register_mean_arrival $clock $tap_scene]
@@ -151,7 +166,7 @@ foreach entry $macro_clock_pins {
 }
 
 dict for {macro entries} $macro_taps {
-    lassign [lindex $entries 0] first_iterm root_name
+    lassign [lindex $entries 0] first_iterm root_name clock first_pin
     lassign [dict get $trees $root_name] nets mean
     lassign [$first_iterm getAvgXY] ok x y
     set x [ord::dbu_to_microns $x]
@@ -173,10 +188,10 @@ estimate_parasitics -placement
 
 dict for {macro values} $macro_taps {
     lassign $values entries buffer tap
-    lassign [lindex $entries 0] first_iterm root_name
+    lassign [lindex $entries 0] first_iterm root_name clock first_pin
     lassign [dict get $trees $root_name] nets mean
     set input [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
-    set delay [expr {[clock_arrival [sta::db_to_sta_pin $first_iterm] $tap_scene] - [lindex [dict get $nets $tap] 0]}]
+    set delay [expr {[clock_arrival [sta::db_to_sta_pin $first_pin] $tap_scene] - [lindex [dict get $nets $tap] 0]}]
     lassign [$first_iterm getAvgXY] ok x y
     set better [best_tap $nets [expr {$mean - $tap_lead - $delay}] \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -191,11 +206,11 @@ estimate_parasitics -placement
 dict for {macro values} $macro_taps {
     lassign $values entries buffer tap
     foreach entry $entries {
-        lassign $entry iterm root_name
+        lassign $entry iterm root_name clock pin
         set mean [lindex [dict get $trees $root_name] 1]
-        set arrival [clock_arrival [sta::db_to_sta_pin $iterm] $tap_scene]
+        set arrival [clock_arrival [sta::db_to_sta_pin $pin] $tap_scene]
         puts [format "macro clock %-48s tap %-28s arrival %7.1f lead %6.1f" \
-            $macro/[[$iterm getMTerm] getName] $tap $arrival [expr {$mean - $arrival}]]
+            $macro/[[$pin getMTerm] getName] $tap $arrival [expr {$mean - $arrival}]]
     }
 }
 
@@ -234,6 +249,7 @@ set setup_margin [env_or SETUP_MARGIN 0]
 set hold_margin  [env_or HOLD_MARGIN 5]
 
 repair_timing -setup -setup_margin $setup_margin
+repair_constant_nets
 
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }

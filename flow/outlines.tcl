@@ -6,7 +6,8 @@
 # OUTLINE chooses a row; the released levels use "released". The stage
 # scripts compute tiles, macro positions, pin spans and the grid from these
 # figures, and scripts/check_floorplan.py reads the same table for its bars.
-# Derivations: specification sections 9.1 (released) and 13.2 (compact).
+# Derivations: specification sections 9.1 (released) and 13.2 (compact). The
+# low-power level keeps the compact outline (section 14).
 #
 #   die_width, die_height   um, a 4:1 strip; the core lies 1.08 um inside
 #   control_target          um, widest control column at the west end
@@ -26,6 +27,7 @@
 set outline_table {
     released  290.520    72.630      30.0            14.0         53.0             55.0             0.62           5.400
     compact   254.880    63.720      21.66           8.0          70.0             71.0             0.75           2.700
+    lowpower  254.880    63.720      21.66           8.0          70.0             71.0             0.75           2.700
 }
 
 proc outline_settings {name} {
@@ -39,4 +41,28 @@ proc outline_settings {name} {
         }
     }
     error "outline $name is not in flow/outlines.tcl"
+}
+
+# Flow options of each outline
+#
+#   bar_fractional     stages that bar fractional-drive cells: place, or all
+#                      (every stage, hold buffers excepted)
+#   repair_constants   1: electrical repair also sees the nets that every
+#                      mode holds constant
+#
+#   outline   bar_fractional  repair_constants
+set outline_option_table {
+    released  place           0
+    compact   place           0
+    lowpower  all             1
+}
+
+proc outline_option {option} {
+    set name [env_or OUTLINE released]
+    foreach {outline bar_fractional repair_constants} $::outline_option_table {
+        if {$outline eq $name} {
+            return [dict get [dict create bar_fractional $bar_fractional repair_constants $repair_constants] $option]
+        }
+    }
+    error "outline $name is not in the option table of flow/outlines.tcl"
 }

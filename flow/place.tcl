@@ -37,6 +37,47 @@ write_def $stage_dir/3_1_global.def
 set scan_stitched [source_hook scan_stitch.tcl]
 
 # ==============================================================================
+# Memory clock gates
+# ==============================================================================
+
+# A clock gate that drives a macro's clock pin stands beside that pin, just
+# outside the macro's keep-out, so that the gated clock wire stays short and
+# the gate's enable runs beside the macro's own enable. Legalization below
+# puts it on the nearest free sites. An ICGx1 takes about 150 ps at SS to
+# drive the macro's 25 fF pin, so the gate takes the strongest drive.
+set block       [ord::get_db_block]
+set macro_halo  [ord::microns_to_dbu 1.080]
+set gate_master [[ord::get_db] findMaster [env_or MEMORY_GATE_CELL ICGx8DC_ASAP7_75t_L]]
+set gates_placed 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    if {[$output getNet] eq "NULL"} continue
+    set macro_pin ""
+    foreach iterm [[$output getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin $iterm }
+    }
+    if {$macro_pin eq ""} continue
+    $inst swapMaster $gate_master
+    set macro_box [[$macro_pin getInst] getBBox]
+    lassign [$macro_pin getAvgXY] ok pin_x pin_y
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set x [expr {[$macro_box xMin] - $macro_halo - $width}]
+    } else {
+        set x [expr {[$macro_box xMax] + $macro_halo}]
+    }
+    $inst setLocation $x [expr {$pin_y - $height / 2}]
+    $inst setPlacementStatus PLACED
+    incr gates_placed
+    puts [format "memory clock gate %-56s at %.2f %.2f beside %s/%s" [$inst getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $pin_y] [[$macro_pin getInst] getName] \
+        [[$macro_pin getMTerm] getName]]
+}
+puts "memory clock gates placed: $gates_placed"
+
+# ==============================================================================
 # Repair and legalization
 # ==============================================================================
 

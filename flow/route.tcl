@@ -52,6 +52,7 @@ set hold_margin  [env_or HOLD_MARGIN 5]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_constant_nets
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
 global_route -end_incremental
