@@ -360,7 +360,8 @@ level-signoff level-release:
 
 level-layout:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
-	$(if $(ECO),$(MAKE) eco-rtl synth eco-layout eco-proof,$(MAKE) finish gds eco $(if $(OUTLINE),equiv))
+	$(if $(ECO),$(MAKE) eco-rtl synth eco-layout eco-proof,$(MAKE) finish gds eco $(if $(OUTLINE),equiv) \
+	    $(if $(filter lowpower,$(OUTLINE)),lowpower-proof))
 
 level-check-signoff level-check-release:
 	$(MAKE) power-sources BUILD=$(RELEASED_BUILD) ECO=
@@ -886,6 +887,28 @@ sim: $(SIM_FILELIST)
 
 bench: $(BENCH_FILELIST)
 	$(BENCH_RUN) +test=$(TEST)
+
+# Macro accesses of the low-power RTL against ECO 1's, every bench run, and
+# the same check on a mutant that drops write edges, which must fail
+.PHONY: macro-access macro-access-mutant
+MACRO_ACCESS_INPUTS = $(BENCH_FILELIST) tests/macro_trace.sv tests/macro_port_watch.sv scripts/macro_access_check
+
+macro-access: $(MACRO_ACCESS_INPUTS)
+	$(MAKE) eco-rtl ECO=eco1 OUTLINE=
+	$(MAKE) eco-rtl ECO= OUTLINE=lowpower
+	scripts/macro_access_check --out build/macro_access
+
+macro-access-mutant: $(MACRO_ACCESS_INPUTS) tests/cases/macro_access/drop_write_edge.patch
+	$(MAKE) eco-rtl ECO=eco1 OUTLINE=
+	$(MAKE) eco-rtl ECO= OUTLINE=lowpower
+	! scripts/macro_access_check --out build/macro_access_mutant \
+	    --mutant tests/cases/macro_access/drop_write_edge.patch
+
+# Sign-off's power of the level split by group, unit and macro pin
+.PHONY: power-breakdown
+power-breakdown: $(BUILD)/$(FINAL_STAGE).def scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py --signoff $(SIGNOFF_OUT) --def $(BUILD)/$(FINAL_STAGE).def \
+	    --limits signoff/$(LEVEL).limits.toml --run '$(RUN)' -o $(REPORT_DIR)/power_breakdown.rst
 
 # ------------------------------------------------------------------------------
 # Grade descriptions

@@ -67,8 +67,9 @@ step model-cases     python3 model/gen_cases.py --check
 # The patched RTL of ECO 1, which the ECO levels and the compact outline
 # share, is made once before they start.
 step eco1-rtl        make eco-rtl ECO=eco1
+step lowpower-rtl    make eco-rtl OUTLINE=lowpower
 
-EARLY_LEVELS=${CI_EARLY_LEVELS:-"1200 1067-eco1 1200-eco1 1067-compact"}
+EARLY_LEVELS=${CI_EARLY_LEVELS:-"1200 1067-eco1 1200-eco1 1067-compact 1067-lowpower"}
 EARLY_DIR=$LOG_DIR/early
 mkdir -p "$EARLY_DIR"
 
@@ -128,6 +129,15 @@ step eco1-function   verdict "$LOG_DIR/eco1-function.out" \
     signoff run signoff/delphinium_cdr_eco1.toml --only lock,design,bench -j 4 \
     --out "$SIGNOFF_OUT/ci_eco1_function"
 
+# The low-power level's RTL: lock, design and bench, and each macro's
+# accesses against ECO 1's RTL over every bench run, which must fail on a
+# mutant that drops write edges
+step lowpower-function verdict "$LOG_DIR/lowpower-function.out" \
+    signoff run signoff/delphinium_cdr_lowpower.toml --only lock,design,bench -j 4 \
+    --out "$SIGNOFF_OUT/ci_lowpower_function"
+step macro-access    make macro-access
+step macro-mutant    make macro-access-mutant
+
 # ------------------------------------------------------------------------------
 # Flow through placement, equivalence, early sign-off, floorplan and scan rules
 # ------------------------------------------------------------------------------
@@ -149,6 +159,11 @@ case " $EARLY_LEVELS " in
     *" 1067-compact "*)
         step compact-floorplan make floorplan-check OUTLINE=compact THREADS=2
         step compact-scan      python3 scripts/check_scan.py build/flow_compact/3_place.def ;;
+esac
+case " $EARLY_LEVELS " in
+    *" 1067-lowpower "*)
+        step lowpower-floorplan make floorplan-check OUTLINE=lowpower THREADS=2
+        step lowpower-scan      python3 scripts/check_scan.py build/flow_lowpower/3_place.def ;;
 esac
 
 # ------------------------------------------------------------------------------
