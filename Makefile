@@ -344,9 +344,11 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 .PHONY: level-layout level-check-signoff level-check-release level-post-signoff level-post-release
 LEVELS := $(GRADES) $(foreach eco,$(ECOS),$(addsuffix -$(eco),$(GRADES))) $(addprefix 1067-,$(OUTLINES))
 
-# Sign-offs that run side by side, and the cores of each: two of six leave
-# room for the checks after sign-off, which run beside them
-SIGNOFF_SLOTS ?= 2
+# Sign-offs that run side by side, and the cores of each. Two sign-offs with
+# layouts beside them need more than the build machine's 48 GiB (run r21), so
+# one runs at a time, and six cores leave room for the layouts and the checks
+# after sign-off that run beside it.
+SIGNOFF_SLOTS ?= 1
 SIGNOFF_JOBS  ?= 6
 
 signoff release:

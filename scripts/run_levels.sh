@@ -11,14 +11,17 @@
 # outlines that make knows. The released grades' layouts are built side by
 # side from empty build folders. An ECO level's layout starts once its
 # grade's layout is done and needs it to pass; an outline level's layout is
-# a layout of its own and waits for its grade's only so that at most two
-# layouts run at once. The sign-off command then runs on SIGNOFF_SLOTS levels
-# at a time (2 by default), in the order given as layouts finish, and each
+# a layout of its own and waits for its grade's, and for the outline level
+# given before it, only so that at most two layouts run at once. The sign-off
+# command then runs on SIGNOFF_SLOTS levels at a time (1 by default, since two
+# need more than the 48 GiB of the build machine), in the order given as
+# layouts finish, and each
 # level's own checks and reports (and, for a release, its hand-off views and
 # read-back) run once its sign-off is done. Each step of each level is a make
 # target (level-layout, level-check-KIND and level-post-KIND) whose output goes
 # to build/runs/KIND/STEP-LEVEL.log. The run fails if any step of any level
-# fails.
+# fails. scripts/memory_peak.sh samples the machine's memory for the whole
+# run into build/runs/KIND/memory.tsv and prints the peak at the end.
 
 kind=${1:-}
 shift || true
@@ -38,8 +41,8 @@ mkdir -p "$log_dir"
 now() { date -u +%H:%M:%S; }
 
 ECOS=${ECOS:-eco1}
-OUTLINES=${OUTLINES:-compact}
-SIGNOFF_SLOTS=${SIGNOFF_SLOTS:-2}
+OUTLINES=${OUTLINES:-compact lowpower}
+SIGNOFF_SLOTS=${SIGNOFF_SLOTS:-1}
 
 in_list() {
     local item=$1 entry
@@ -103,9 +106,11 @@ eco_layout() {
     step "$level" layout
 }
 
-# An outline level's layout waits for its grade's layout to end.
+# An outline level's layout waits for its grade's layout and for the
+# previous outline level's layout to end.
 outline_layout() {
     wait_for_layout "${1%%-*}"
+    [ -z "$2" ] || wait_for_layout "$2"
     step "$1" layout
 }
 
@@ -155,12 +160,15 @@ for level in "$@"; do
 done
 
 rm -rf "$log_dir"/slot.*
+scripts/memory_peak.sh "$log_dir/memory.tsv" &
+sampler=$!
 pids=()
+previous_outline=
 for level in "$@"; do
     case "$(level_vars "$level")" in
         *"ECO= OUTLINE=") step "$level" layout & ;;
         *"OUTLINE=")      eco_layout "$level" & ;;
-        *)                outline_layout "$level" & ;;
+        *)                outline_layout "$level" "$previous_outline" & previous_outline=$level ;;
     esac
     pids+=($!)
     check_and_post "$level" &
@@ -169,6 +177,8 @@ done
 for pid in "${pids[@]}"; do
     wait "$pid"
 done
+kill "$sampler"
+wait "$sampler" 2> /dev/null
 
 status=0
 echo "$kind run, exit code of each step:"
@@ -179,4 +189,5 @@ for level in "$@"; do
         [ "$result" = 0 ] || status=1
     done
 done
+scripts/memory_peak.sh --report "$log_dir/memory.tsv" || status=1
 exit $status
