@@ -460,6 +460,22 @@ $(REPORT_DIR)/hold_modes.txt: $(HOLD_MODE_RUNS) $(BUILD)/$(FINAL_STAGE).def scri
 	    --mode-dir $(HOLD_MODE_DIR) --modes '$(MODES)' > $@.new; status=$$?; cat $@.new; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else exit $$status; fi
 
+# Clock gate enables and macro clock arrivals of the final database, one
+# corner a session: setup at slow, hold at fast. GATE_TIMING_DB and
+# GATE_WIRES (placement, global or extracted) judge an earlier stage.
+GATE_TIMING_DB ?= $(BUILD)/$(FINAL_STAGE).odb
+GATE_WIRES     ?= extracted
+GATE_REPORTS    = $(foreach corner,slow fast,$(REPORT_DIR)/gate_timing_$(corner).txt)
+
+.PHONY: gate-timing
+gate-timing: $(GATE_REPORTS)
+$(REPORT_DIR)/gate_timing_%.txt: $(GATE_TIMING_DB) flow/gate_timing.tcl flow/settings.tcl flow/corners.tcl $(SDC_FILES)
+	rm -f $@
+	$(call timed,gate_timing_$*,$(layout_env) IN_DB='$(GATE_TIMING_DB)' CORNER='$*' WIRES='$(GATE_WIRES)' \
+	    REPORT_FILE='$@' $(call pnr_run,flow/gate_timing.tcl,$(LOG_DIR)/gate_timing_$*.log))
+	@test -s $@
+LAYOUT_REPORTS += $(if $(filter lowpower,$(OUTLINE)),$(GATE_REPORTS))
+
 # Prerequisites are expanded where the rule stands, so it follows the list.
 layout-reports: $(LAYOUT_REPORTS)
 
