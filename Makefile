@@ -721,8 +721,10 @@ $(READBACK_DIR)/budget_top_%.tsv: $(READBACK_DIR)/budget_model_%.tsv $(HANDOFF_D
 	@test -s $@
 
 # ECO_TCL names hand edits, ECO_SPEF sign-off's parasitics as {corner file ...}.
-# The compact outline's round also repairs drive strength on the routed wires.
-ECO_TCL_compact := eco/compact_drive_slew.tcl
+# The compact outline's round also repairs drive strength on the routed wires,
+# and the low-power level's round repairs slew on them.
+ECO_TCL_compact  := eco/compact_drive_slew.tcl
+ECO_TCL_lowpower := eco/lowpower_slew.tcl
 ECO_TCL  ?= $(or $(ECO_TCL_$(OUTLINE)),eco/scan_control_slew.tcl)
 ECO_SPEF ?=
 

@@ -1562,7 +1562,10 @@ The level's flow is the compact level's with these changes, chosen by
   runs with the controls free; the modes are then read again, and hold
   repair and every later step time them as before.
 * The ECO round runs the released levels' edits
-  (``eco/scan_control_slew.tcl``) and not ``eco/compact_drive_slew.tcl``.
+  (``eco/scan_control_slew.tcl``), not ``eco/compact_drive_slew.tcl``, and
+  then electrical repair on the extracted wires
+  (``eco/lowpower_slew.tcl``), because hold repair, which comes last in
+  the stages, leaves its own buffers unrepaired (run r24).
 
 14.8 Verification
 -----------------
