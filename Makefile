@@ -344,16 +344,19 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 .PHONY: level-layout level-check-signoff level-check-release level-post-signoff level-post-release
 LEVELS := $(GRADES) $(foreach eco,$(ECOS),$(addsuffix -$(eco),$(GRADES))) $(addprefix 1067-,$(OUTLINES))
 
-# Sign-offs that run side by side, and the cores of each. Two sign-offs with
-# layouts beside them need more than the build machine's 48 GiB (run r21), so
-# one runs at a time, and six cores leave room for the layouts and the checks
-# after sign-off that run beside it.
+# Sign-offs and layouts that run side by side, and the cores of each
+# sign-off. Two sign-offs with layouts beside them need more than the build
+# machine's 48 GiB (run r21); one sign-off with one layout beside it took up
+# to 25.2 GiB in use on the machine (run r25), so one of each runs at a time,
+# and six cores leave room for the layout and the checks after sign-off that
+# run beside them.
 SIGNOFF_SLOTS ?= 1
 SIGNOFF_JOBS  ?= 6
+LAYOUT_SLOTS  ?= 1
 
 signoff release:
 	MAKE='$(MAKE)' ECOS='$(ECOS)' OUTLINES='$(OUTLINES)' SIGNOFF_SLOTS='$(SIGNOFF_SLOTS)' \
-	    scripts/run_levels.sh $@ $(LEVELS)
+	    LAYOUT_SLOTS='$(LAYOUT_SLOTS)' scripts/run_levels.sh $@ $(LEVELS)
 
 level-signoff level-release:
 	$(MAKE) level-layout

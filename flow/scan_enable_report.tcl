@@ -23,13 +23,23 @@ refresh_port_budgets
 # Enable pins
 # ------------------------------------------------------------------------------
 
-# Every scan flop and clock gate takes scan_en on its SE pin.
+# Every scan flop and clock gate takes scan_en on its SE pin, but for the
+# clock gates whose test enable is tied low (the low-power level's macro
+# gates), which are counted apart.
 set block [ord::get_db_block]
 set groups {flop {} gate {}}
+set tied 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SE] eq "NULL"} continue
     set kind [expr {[string match ICG* [$master getName]] ? "gate" : "flop"}]
+    set net [[$inst findITerm SE] getNet]
+    set driver [expr {$net eq "NULL" ? "" : [lsearch -inline -glob \
+        [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getMaster] : [continue]} }] *]}]
+    if {$kind eq "gate" && $driver ne "" && [string match TIELO* [$driver getName]]} {
+        incr tied
+        continue
+    }
     dict lappend groups $kind [get_pins [$inst getName]/SE]
 }
 
@@ -55,6 +65,7 @@ lassign [arrival_range [get_ports scan_en]] port_early port_late
 set stream [open $report w]
 puts $stream "scan_en in shift mode, corner $corner, [file tail [stage_db in 7_eco.odb]], times in ps"
 puts $stream [format "port scan_en arrives %.1f to %.1f" $port_early $port_late]
+puts $stream "clock gates with the test enable tied low: $tied"
 puts $stream [format "%-6s %6s %10s %10s %11s %11s %12s %12s" kind pins earliest latest \
     tree_min tree_max setup_slack hold_slack]
 foreach kind {flop gate} {

@@ -8,20 +8,22 @@
 #
 # A level is a grade (1067, 1200), a grade's ECO level (1067-eco1) or a
 # grade's outline level (1067-compact); ECOS and OUTLINES name the ECOs and
-# outlines that make knows. The released grades' layouts are built side by
-# side from empty build folders. An ECO level's layout starts once its
+# outlines that make knows. Layouts run from empty build folders in
+# LAYOUT_SLOTS slots (1 by default). An ECO level's layout starts once its
 # grade's layout is done and needs it to pass; an outline level's layout is
-# a layout of its own and waits for its grade's, and for the outline level
-# given before it, only so that at most two layouts run at once. The sign-off
-# command then runs on SIGNOFF_SLOTS levels at a time (1 by default, since two
-# need more than the 48 GiB of the build machine), in the order given as
-# layouts finish, and each
-# level's own checks and reports (and, for a release, its hand-off views and
-# read-back) run once its sign-off is done. Each step of each level is a make
-# target (level-layout, level-check-KIND and level-post-KIND) whose output goes
-# to build/runs/KIND/STEP-LEVEL.log. The run fails if any step of any level
-# fails. scripts/memory_peak.sh samples the machine's memory for the whole
-# run into build/runs/KIND/memory.tsv and prints the peak at the end.
+# a layout of its own and waits for its grade's and for the outline level
+# given before it. The sign-off command runs on SIGNOFF_SLOTS levels at a
+# time (1 by default), in the order given as layouts finish, and each level's
+# own checks and reports (and, for a release, its hand-off views and
+# read-back) run once its sign-off is done. Two sign-offs with layouts beside
+# them ran out of the build machine's 48 GiB (run r21); one sign-off with one
+# layout beside it took up to 25.2 GiB in use (run r25). Each step of each
+# level is a
+# make target (level-layout, level-check-KIND and level-post-KIND) whose
+# output goes to build/runs/KIND/STEP-LEVEL.log. The run fails if any step
+# of any level fails. scripts/memory_peak.sh samples the machine's memory
+# for the whole run into build/runs/KIND/memory.tsv and prints the peak at
+# the end.
 
 kind=${1:-}
 shift || true
@@ -43,6 +45,7 @@ now() { date -u +%H:%M:%S; }
 ECOS=${ECOS:-eco1}
 OUTLINES=${OUTLINES:-compact lowpower}
 SIGNOFF_SLOTS=${SIGNOFF_SLOTS:-1}
+LAYOUT_SLOTS=${LAYOUT_SLOTS:-1}
 
 in_list() {
     local item=$1 entry
@@ -103,7 +106,7 @@ eco_layout() {
         echo "not run" > "$log_dir/layout-$level.status"
         return 1
     fi
-    step "$level" layout
+    layout_step "$level"
 }
 
 # An outline level's layout waits for its grade's layout and for the
@@ -111,21 +114,32 @@ eco_layout() {
 outline_layout() {
     wait_for_layout "${1%%-*}"
     [ -z "$2" ] || wait_for_layout "$2"
-    step "$1" layout
+    layout_step "$1"
 }
 
-# A sign-off slot is a folder that one level holds while its sign-off runs.
+# A slot is a folder that one level holds while its layout or its sign-off
+# runs: take_slot KIND COUNT.
 take_slot() {
     local slot
     while true; do
-        for slot in $(seq 1 "$SIGNOFF_SLOTS"); do
-            if mkdir "$log_dir/slot.$slot" 2> /dev/null; then
+        for slot in $(seq 1 "$2"); do
+            if mkdir "$log_dir/slot.$1.$slot" 2> /dev/null; then
                 echo "$slot"
                 return 0
             fi
         done
         sleep 10
     done
+}
+
+# layout_step LEVEL: the level's layout in a free layout slot
+layout_step() {
+    local slot status
+    slot=$(take_slot layout "$LAYOUT_SLOTS")
+    step "$1" layout
+    status=$?
+    rmdir "$log_dir/slot.layout.$slot"
+    return "$status"
 }
 
 # check_and_post LEVEL: sign-off in a free slot once the layout passed, then
@@ -138,10 +152,10 @@ check_and_post() {
         echo "not run" > "$log_dir/check-$kind-$level.status"
         return 1
     fi
-    slot=$(take_slot)
+    slot=$(take_slot signoff "$SIGNOFF_SLOTS")
     step "$level" "check-$kind"
     grep -h -E '^(PASS|FAIL|SIGNOFF)' "$log_dir/check-$kind-$level.log" | tail -n 3 | sed "s/^/  level $level | /"
-    rmdir "$log_dir/slot.$slot"
+    rmdir "$log_dir/slot.signoff.$slot"
     step "$level" "post-$kind"
 }
 
@@ -166,7 +180,7 @@ pids=()
 previous_outline=
 for level in "$@"; do
     case "$(level_vars "$level")" in
-        *"ECO= OUTLINE=") step "$level" layout & ;;
+        *"ECO= OUTLINE=") layout_step "$level" & ;;
         *"OUTLINE=")      eco_layout "$level" & ;;
         *)                outline_layout "$level" "$previous_outline" & previous_outline=$level ;;
     esac
