@@ -261,7 +261,8 @@ def replay_lane(directory, lane, registers):
 
 def test_committed_cases_replay():
     names = sorted(os.listdir(CASES_DIRECTORY))
-    cases = [n for n in names if os.path.isdir(os.path.join(CASES_DIRECTORY, n))]
+    # macro_access/ holds an RTL mutant of the low-power level, not a lane case
+    cases = [n for n in names if os.path.isdir(os.path.join(CASES_DIRECTORY, n)) and n != "macro_access"]
     assert cases == ["compressed", "lock", "short", "workload"], cases
     for case in cases:
         directory = os.path.join(CASES_DIRECTORY, case)
