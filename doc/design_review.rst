@@ -311,4 +311,31 @@ C11  passed: the floorplan check holds die, supply straps and bump pitch, and
      bars; SLVT, chains and hold buffers are own checks
 C12  done: specification, section 13.1
 C13  done: specification, section 13
+L1   passed: r25 sign-off power 26.61 mW against the 70 mW goal; power by
+     group of r25 beside r23's (README); the running-window estimates are in
+     section 14.3
+L2   passed: gate enables after the tree and after routing (r24 and r25
+     ``gate-timing``): at least 102.6 ps of setup at SS in func, capture and
+     bist, and 103.2 ps of hold at FF; the ICGx1 trial that missed by 107 ps
+     is in the r24 record
+L3   passed: ``lowpower-proof`` (the level's netlist against ECO 1's RTL with
+     the low-power wrappers, scan inputs free, gates read as enables) on r24;
+     every bench run on the level's RTL, in r25's sign-off and in ``make
+     macro-access``
+L4   passed: skid entries not gated; r25 sign-off slack and port budgets in
+     every mode; stage table of r25 (P5 90.5 ps)
+L5   passed: ``lowpower-proof`` with the scan inputs free; r25 strict capture
+     on seeds 1 to 3; power by pin of r25 equal to the enables' duty
+L6   passed: the final database of r24 and r25 holds no fractional-drive
+     cell but hold buffers (13,954 such cells in r23)
+L7   passed: r25 sign-off ``electrical`` 25 of 25; shift hold at FF +5.09 ps
+L8   done: section 14.6
+L9   passed: r25 power by pin: bank reads 0.196, writes 0.038 and RAMs 0.218
+     edges/ns, the rates of their enables
+L10  passed: ICGx8DC; r25 sign-off clock slew (``clocks`` 44 of 44)
+L11  passed: r24's ECO round changed nothing; r25's swapped one hold buffer
+L12  passed: leads after the tree 12.6 to 32.4 ps; macro inputs' hold at FF at
+     least 11.4 ps (r24 ``gate-timing``)
+L13  done: section 14
+L14  done: section 14.10; the release call's record is still to come
 ===  ==========================================================================

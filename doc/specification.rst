@@ -1625,3 +1625,21 @@ the other. ``scripts/memory_peak.sh`` samples the machine's memory every
 5 s through each call and prints its peak, which the run record gives. CI
 gains the level's early check, its function checks and its floorplan and
 scan rules, and its time is recorded on an otherwise idle machine.
+
+14.11 Attempts made
+-------------------
+
+=======  =================================================  ==================================================
+Run      Change                                             Result at sign-off
+=======  =================================================  ==================================================
+r24      the plan as written, with ICGx8DC macro gates      slew 329 ps at SS on one hold buffer that drives a
+                                                            bank's write data pin, over the 320 ps limit; all
+                                                            else passed, 26.61 mW, setup +72.7 ps, hold
+                                                            +5.1 ps
+r25      the ECO round repairs slew on the routed wires     SIGNOFF PASS, 26.61 mW (``runs/r24_r25_lowpower.rst``)
+         (``eco/lowpower_slew.tcl``)
+=======  =================================================  ==================================================
+
+A trial tree before r24, with the RTL's ICGx1 on the macro pins, clocked
+the macros 44 to 64 ps after the registers' mean and missed a gate
+enable's setup by 107 ps at SS; it set the gates' drive.

@@ -56,6 +56,8 @@ r23  release       44,654 cells  +30.6     0         +5.1       0         0     
 r23  release       44,116 cells  +57.9     0         +5.4       0         0        7,655            r22_r23_release_1_3.rst
 r23  release       44,605 cells  +30.8     0         +5.3       0         0        7,657            r22_r23_release_1_3.rst
 r23  release       44,116 cells  +45.3     0         +3.6       0         0        7,650            r22_r23_release_1_3.rst
+r24  sign-off      44,384 cells  +72.7     0         +5.1       0         0        7,892            r24_r25_lowpower.rst
+r25  sign-off      44,384 cells  +72.7     0         +5.1       0         0        7,892            r24_r25_lowpower.rst
 ===  ============  ============  ========  ========  =========  ========  =======  ===============  =======================
 
 Setup and hold of r01 and r02 are the router's own figures after the repair
@@ -110,3 +112,10 @@ SIGNOFF_SLOTS=1`` call, each from its own clean clone of 4afd80c, run side
 by side over the five levels in the order of their rows. Every final DEF of
 both equals r21's; r22 recorded the compact level's figures on its final
 database (record of r22 and r23).
+
+r24 and r25 are the first layout of the low-power level
+(``delphinium_cdr_lowpower``, the compact outline with clock gates on the
+macro clock pins and on the logic's rarely loaded registers), signed off
+twice in a working build: r24 failed sign-off's slew check on one hold
+buffer, and r25 is the same layout after the ECO round that repairs it,
+with SIGNOFF PASS at 26.61 mW.

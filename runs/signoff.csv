@@ -94,3 +94,22 @@ delphinium_cdr_eco1,setup_slack_ns,0.057904
 delphinium_cdr_eco1,synth_cells,44116
 delphinium_cdr_eco1,timed_endpoints,94392
 delphinium_cdr_eco1,wire_length_um,412514
+delphinium_cdr_lowpower,bench_bist_cycles,3945
+delphinium_cdr_lowpower,bench_cycles,21332
+delphinium_cdr_lowpower,bench_lock_rms_error,5.299
+delphinium_cdr_lowpower,bench_settled_fraction,0.885649
+delphinium_cdr_lowpower,bench_symbols_per_lane_cycle,1
+delphinium_cdr_lowpower,cell_area_um2,7892.26
+delphinium_cdr_lowpower,core_area_um2,15557.4
+delphinium_cdr_lowpower,die_area_um2,16241
+delphinium_cdr_lowpower,excepted_endpoints,794
+delphinium_cdr_lowpower,exceptions,24
+delphinium_cdr_lowpower,hold_slack_ns,0.005087
+delphinium_cdr_lowpower,max_delays_ns,23.4375
+delphinium_cdr_lowpower,multicycles,3
+delphinium_cdr_lowpower,period_ns,0.9375
+delphinium_cdr_lowpower,power_mw,26.6066
+delphinium_cdr_lowpower,setup_slack_ns,0.072723
+delphinium_cdr_lowpower,synth_cells,44384
+delphinium_cdr_lowpower,timed_endpoints,93404
+delphinium_cdr_lowpower,wire_length_um,388700
