@@ -735,3 +735,57 @@ it; the TAP streams differ only in that step count. Those of
 ``delphinium_cdr_compact`` (the netlist of run r21) are in
 ``doc/integration_test_tables_compact.rst`` and equal those of sections 8.3
 and 8.4 in every row, compared line by line.
+
+10. The low-power level
+=======================
+
+``delphinium_cdr_lowpower`` ships the function of the ECO 1 levels in the
+compact outline of section 9, with clock gates inside the memory wrappers
+that stop each macro clock pin between accesses and gates on the lane
+holding FIFO entries and the register map (specification, section 14). Its
+ports, registers, modes, port budgets, TAP instructions and BIST are those
+of the ECO 1 levels, and its outline, pins, bumps and straps are those of
+section 9. It differs for the chip in its clock latency, chain order and
+timing views, and in its power: 26.61 mW at the workload against 85.29 mW
+for the compact level (run r25). Its hand-off views are written into
+``build/flow_lowpower/handoff`` by ``make views OUTLINE=lowpower``. The
+tables below are written by ``make integration-tables OUTLINE=lowpower``
+into ``doc/integration_tables_lowpower.rst``.
+
+The workload power is a mean over a run in which each lane runs about 11%
+of the time. The chip's power budget should allow about 65 mW for four
+lanes that run without pause (specification, section 14.3, an estimate
+that no run measured), and the grid and bumps were judged at sign-off's
+figure (0.66% of drop).
+
+10.1 Clock latency
+------------------
+
+Measured as in section 5.1, on the level's final database. The macro
+pins' latency runs through their clock gates.
+
+.. include:: integration_tables_lowpower.rst
+   :start-after: .. latency begin
+   :end-before: .. latency end
+
+10.2 Scan
+---------
+
+The chains of section 7 hold for the level with the chain file of its own
+layout (``scan_chains.txt`` of its hand-off views). The macro gates' test
+enables are tied low, so no macro sees a clock edge in shift, and in
+capture the macros see only the edges of their reads; the macros' contents
+stay those of the test's set-up, as section 7 states for the ECO 1 levels.
+The gates on the FIFO entries and the register map take ``scan_en`` as
+their test enable, as the lanes' gates do, so every chain shifts through
+them.
+
+10.3 BIST status and TAP streams
+--------------------------------
+
+The tables of ``make test-notes OUTLINE=lowpower`` on the level's final
+netlist (run r25) are in ``doc/integration_test_tables_lowpower.rst``. They
+equal those of the compact level, and so those of sections 8.3 and 8.4, in
+every row, compared line by line; only the run and the netlist's hash in
+the captions differ. BIST ends after 3,348 ``core_clk`` cycles, as in the
+other levels at 1.0667 GHz.
