@@ -190,6 +190,25 @@ The router's own figure for a layout stage is 13.1 GiB (detailed routing).
 Make signoff and make release now run one layout and one sign-off at a time
 (``LAYOUT_SLOTS`` and ``SIGNOFF_SLOTS``, both 1).
 
+CI
+==
+
+``.ci/run`` in a clean clone of 240f94c with an empty HOME, on a machine
+with no other load (19:53 to 20:13), passed 22 of 22 steps in 1,206 s::
+
+    PASS  lowpower-function    79 s
+    PASS  macro-access        28 s
+    PASS  macro-mutant        26 s
+    PASS  signoff-early      457 s
+    PASS  early-1067-lowpower  1046 s
+    PASS  lowpower-floorplan     5 s
+    PASS  lowpower-scan        4 s
+    ci: 22 passed, 0 failed
+
+A first call at 1bd537f was stopped after its first steps, since the
+model's case replay failed on the new ``tests/cases/macro_access`` folder
+(fixed in 240f94c).
+
 Not run
 =======
 
