@@ -38,6 +38,8 @@ proc read_corners {corners} {
 source [file join $flow_dir outlines.tcl]
 proc bar_fractional_cells {} {
     if {[outline_option bar_fractional] ne "all"} return
+    # Only a loaded design is repaired, and the timer refuses the bar before.
+    if {[ord::get_db_block] eq "NULL"} return
     set_dont_use $::dont_use_cells
     unset_dont_use [get_lib_cells HB*]
 }

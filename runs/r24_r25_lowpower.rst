@@ -56,7 +56,9 @@ Global route: no overflow, 37.9% of the resources in use (M4 54.7%, M6
 3.2%). Detailed routing left 0 violations. The ECO round changed nothing:
 no router violation and no scan_mode tree cell to swap. The final database
 holds no fractional-drive cell but the hold buffers (HB1 to HB4) and fill
-(r23: 13,954 such cells besides fill).
+(r23: 13,954 such cells besides fill). The electrical repair with the scan
+controls free added 2 buffers on 2 nets and resized one cell in the tree
+stage, and found nothing to repair in the route stage.
 
 Stage margins with the router's extraction (``flow/stage_slack.tcl`` at SS
 in func), beside r23's compact level:
@@ -209,9 +211,20 @@ A first call at 1bd537f was stopped after its first steps, since the
 model's case replay failed on the new ``tests/cases/macro_access`` folder
 (fixed in 240f94c).
 
+Released levels after the flow change
+=====================================
+
+In a clean clone of 331eddc with its own build folder, ``make finish gds
+eco OUTLINE=compact``, ``make finish gds eco`` and ``make eco-rtl synth
+eco-layout ECO=eco1`` rebuilt three released levels with the new scripts.
+Their final DEFs and netlists equal r21's and r23's byte for byte (md5
+68adb103... for the compact level, 7c5a4884... for ``delphinium_cdr`` and
+8e527810... for ``delphinium_cdr_eco1``). The 1.2 GHz grade and its ECO
+level were not rebuilt.
+
 Not run
 =======
 
-The release call over the six levels, and with it the hand-off views,
-read-back and budget top of the low-power level and the byte-for-byte
-check of the five released levels' final DEFs, has not been run.
+The release call over the six levels, and with it the release bars and
+the byte-for-byte check of all five released levels' final DEFs, has not
+been run.
