@@ -222,9 +222,28 @@ Their final DEFs and netlists equal r21's and r23's byte for byte (md5
 8e527810... for ``delphinium_cdr_eco1``). The 1.2 GHz grade and its ECO
 level were not rebuilt.
 
+Hand-off views and read-back
+============================
+
+After the fix of cf3007a, ``make -j 3 views readback OUTLINE=lowpower``
+(21:01 to 21:33) built the layout again, to r25's final DEF byte for byte
+(d588cd7d...), since ``flow/corners.tcl`` is an input of every stage, and
+wrote and read back the level's views. Every mode and corner read back
+within 0.001 ps of r25's sign-off slack with no unconstrained endpoint::
+
+    mode     corner   setup_ps  signoff_setup_ps  setup_difference_ps  hold_ps  signoff_hold_ps  hold_difference_ps
+    func     slow     72.723    72.723            -0.000               9.507    9.507            +0.000
+    func     fast     256.375   256.375           +0.000               5.087    5.087            +0.000
+    shift    fast     4350.531  4350.531          -0.000               5.087    5.087            +0.000
+
+The budget top gave 95 interfaces met, 21 pessimistic on the model and 4
+with no model check (the resets in shift), against the compact level's 93,
+23 and 4. The first views call had failed on the func constraints (no
+network linked before the fractional-drive bar).
+
 Not run
 =======
 
-The release call over the six levels, and with it the release bars and
-the byte-for-byte check of all five released levels' final DEFs, has not
-been run.
+The release call over the six levels, and with it the release bars, the
+measured peak memory of such a call and the byte-for-byte check of all
+five released levels' final DEFs, has not been run.
