@@ -1638,6 +1638,8 @@ r24      the plan as written, with ICGx8DC macro gates      slew 329 ps at SS on
                                                             +5.1 ps
 r25      the ECO round repairs slew on the routed wires     SIGNOFF PASS, 26.61 mW (``runs/r24_r25_lowpower.rst``)
          (``eco/lowpower_slew.tcl``)
+r26      none: release 1.4's ``make release`` call          SIGNOFF PASS under the release bars, r25's DEF
+                                                            byte for byte (``runs/r26_release_1_4.rst``)
 =======  =================================================  ==================================================
 
 A trial tree before r24, with the RTL's ICGx1 on the macro pins, clocked

@@ -58,6 +58,12 @@ r23  release       44,605 cells  +30.8     0         +5.3       0         0     
 r23  release       44,116 cells  +45.3     0         +3.6       0         0        7,650            r22_r23_release_1_3.rst
 r24  sign-off      44,384 cells  +72.7     0         +5.1       0         0        7,892            r24_r25_lowpower.rst
 r25  sign-off      44,384 cells  +72.7     0         +5.1       0         0        7,892            r24_r25_lowpower.rst
+r26  release       44,234 cells  +57.9     0         +5.5       0         0        7,651            r26_release_1_4.rst
+r26  release       44,654 cells  +30.6     0         +5.1       0         0        7,653            r26_release_1_4.rst
+r26  release       44,116 cells  +57.9     0         +5.4       0         0        7,655            r26_release_1_4.rst
+r26  release       44,605 cells  +30.8     0         +5.3       0         0        7,657            r26_release_1_4.rst
+r26  release       44,116 cells  +45.3     0         +3.6       0         0        7,650            r26_release_1_4.rst
+r26  release       44,384 cells  +72.7     0         +5.1       0         0        7,892            r26_release_1_4.rst
 ===  ============  ============  ========  ========  =========  ========  =======  ===============  =======================
 
 Setup and hold of r01 and r02 are the router's own figures after the repair
@@ -119,3 +125,9 @@ macro clock pins and on the logic's rarely loaded registers), signed off
 twice in a working build: r24 failed sign-off's slew check on one hold
 buffer, and r25 is the same layout after the ECO round that repairs it,
 with SIGNOFF PASS at 26.61 mW.
+
+r26 is release 1.4, one ``make release`` call with the defaults (one
+layout and one sign-off at a time) from a clean clone of bac7109 over the
+six levels in the order of its rows, on the machine with no swap space.
+Every final DEF equals r21's (the five released levels) or r25's (the
+low-power level), byte for byte.
