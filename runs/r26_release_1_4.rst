@@ -53,7 +53,7 @@ Level                           Layout              Sign-off            Checks a
 ``delphinium_cdr_1200``         22:25 to 22:35      00:48 to 01:43      01:43 to 02:29
 ``delphinium_cdr_eco1``         22:52 to 22:56      22:57 to 23:48      23:48 to 00:45
 ``delphinium_cdr_1200_eco1``    22:36 to 22:39      01:44 to 02:44      02:44 to 03:29
-``delphinium_cdr_compact``      22:13 to 22:25      02:44 to 03:25      03:25, running
+``delphinium_cdr_compact``      22:13 to 22:25      02:44 to 03:25      03:25 to 03:58
 ``delphinium_cdr_lowpower``     22:39 to 22:52      23:48 to 00:47      00:47 to 01:38
 ==============================  ==================  ==================  ==================
 
@@ -74,7 +74,7 @@ Memory
 ``scripts/memory_peak.sh`` sampled the machine every 5 s through the whole
 call (``build/runs/release/memory.tsv``) and printed at the end::
 
-    memory: 3969 samples; peak in use on the machine 26.1 GiB (swap 0.0) at 22:17:43; peak resident in the run 25.7 GiB at 22:17:43
+    memory: 4237 samples; peak in use on the machine 26.1 GiB (swap 0.0) at 22:17:43; peak resident in the run 25.7 GiB at 22:17:43
 
 The peak came at 22:17, with the first sign-off and the compact level's
 layout running side by side. The swap in use was 0 in every sample, as
@@ -119,7 +119,8 @@ Level                           Own checks   Views and read-back                
 ``delphinium_cdr_1200``         10 of 10     as above                                          as above
 ``delphinium_cdr_eco1``         12 of 12     as above                                          as above
 ``delphinium_cdr_1200_eco1``    12 of 12     as above                                          as above   
-``delphinium_cdr_compact``      running      running                                           running
+``delphinium_cdr_compact``      12 of 12     as above                                          93 met, 23 pessimistic,
+                                                                                               4 no model check
 ``delphinium_cdr_lowpower``     12 of 12     as above                                          95 met, 21 pessimistic,
                                                                                                4 no model check
 ==============================  ===========  ================================================  ======================
@@ -145,9 +146,44 @@ timing report are those of r25's build, line for line (worst gate enable
 Exit code
 =========
 
-At 03:38, when this record was first committed, the compact level's
-checks after sign-off (started 03:25) were still running, so the call had
-not ended. The memory line above is ``scripts/memory_peak.sh --report`` on
-the samples up to 03:37, not the call's own closing line. The call's end,
-its exit code and the compact level's checks follow in this record once
-the call ends.
+The call ended at 03:58:48, 5 h 56 min after it started, with every step
+at exit code 0; make printed no error. ``scripts/run_levels.sh``, which
+sets the call's exit code from these, printed last::
+
+      level 1067         layout         0
+      level 1067         check-release  0
+      level 1067         post-release   0
+      level 1200         layout         0
+      level 1200         check-release  0
+      level 1200         post-release   0
+      level 1067-eco1    layout         0
+      level 1067-eco1    check-release  0
+      level 1067-eco1    post-release   0
+      level 1200-eco1    layout         0
+      level 1200-eco1    check-release  0
+      level 1200-eco1    post-release   0
+      level 1067-compact layout         0
+      level 1067-compact check-release  0
+      level 1067-compact post-release   0
+      level 1067-lowpower layout         0
+      level 1067-lowpower check-release  0
+      level 1067-lowpower post-release   0
+
+The call was started in the background, and its own exit status was not
+captured apart from that table and make's silence. A first version of
+this record was committed at 03:36, while the compact level's checks after
+sign-off were still running.
+
+The compact level's own checks gave r23's figures again: floorplan check
+passed, scan rules 8 of 8, SLVT 2.38%, hold buffers 1.88%, shift with the
+macros held, strict capture on seeds 1 to 3 with 0 mismatches, BIST in
+3,348 cycles in both builds, and 2.566% of drop at 1.25 times the workload.
+
+Layout pictures
+===============
+
+No picture was drawn from this call. The pictures of the shipping, the
+compact and the low-power levels (``doc/layout_eco1.png`` from r17's DEF,
+``doc/layout_compact.png`` from r21's and ``doc/layout_lowpower.png`` from
+r25's) show DEFs that this call built again byte for byte; the ECO level's
+DEF of r17 is that of r18 and r21 (their records).
