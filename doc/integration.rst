@@ -283,9 +283,9 @@ Macro orientation           R0 or MY, so that the macros' M4 pins stay horizonta
   link re-times it on a falling edge, so the 10 ns output budget counts
   from one falling edge to the next. Counted against the rising edge the
   budget would be zero.
-* Software keeps the loop's step between 1 and 7 samples per symbol and
-  writes lane registers only while the lane is idle. It reloads the
-  coefficients after BIST.
+* Software keeps the loop's step between 1 and 7 samples per symbol, both
+  bounds included, and writes lane registers only while the lane is idle.
+  It reloads the coefficients after BIST.
 
 7. Scan test
 ============
@@ -419,8 +419,9 @@ flops take their functional data. The clock gates then follow their functional e
 * In the ECO 1 levels every macro can be read in capture and none is
   written (``doc/interface.rst``, section 8). The contents at the first
   capture are those that the test's set-up left, and they stay so in every
-  pattern. After a BIST run each word holds the last background of the
-  March test (section 8), a known value.
+  pattern. After a BIST run (section 8) every word of a tested macro holds
+  0x5555555555555555 at an even address and 0xAAAAAAAAAAAAAAAA at an odd
+  one.
 * A flop behind a macro takes, at a capture edge, the word that the macro
   read at the edge before, or the macro's held read data where no read was
   enabled. At the launch edge of a pattern the held read data is the word

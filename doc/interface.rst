@@ -67,8 +67,12 @@ The block asks for one 32-sample block at a time on the request channel. A
 request stays valid with its lane and segment unchanged until
 ``smp_req_ready`` is high at a rising edge of ``core_clk``. A segment is
 requested only while it has room for the new block and for every block
-already requested for it. The arbiter rotates over lanes, and never issues
-two requests in a row for one lane while another lane has one waiting.
+already requested for it. Each lane offers one request at a time, from the
+cycle after one of its segments has room (section 2.8 of the specification),
+and offers none in the cycle after the arbiter takes one. Taken requests
+wait in a two-entry queue ahead of the port. The arbiter rotates over lanes,
+and never issues two requests in a row for one lane while another lane has
+one waiting.
 
 2.2 Returns
 -----------
@@ -81,9 +85,12 @@ registered and can fall at any cycle, for instance when a run of returns to
 one lane fills its holding FIFO, so the controller must watch it every cycle.
 No block that was taken is lost.
 
-A block returned for a segment with no request outstanding is taken,
-dropped, and counted in ``DISCARDS``. A block returned to a draining lane is
-taken and dropped without being counted, because the lane did request it.
+A request is outstanding from the edge at which ``smp_req_ready`` accepts
+it until its block is taken. A block returned to a lane that is not
+draining, for a segment with no request outstanding, is taken, dropped, and
+counted in ``DISCARDS``. A block returned to a draining lane is taken and
+dropped without being counted, whether or not a request of its segment is
+outstanding.
 
 The controller's request queue must be cleared by ``core_rst_n`` together
 with the block, because no register survives the reset to tell a stale
@@ -96,9 +103,10 @@ A beat is sent at a rising edge where ``sym_valid`` and ``sym_ready`` are both
 high. ``sym_valid`` is high when at least one lane word of the beat holds a
 record, and each lane word carries its own valid bit (bit 31 of the word).
 A lane word without a record is all zeros. While ``sym_valid`` is high and
-``sym_ready`` is low, ``sym_data`` holds its value. Backpressure on
-``sym_ready`` stops every lane together. The record format is given in
-section 2.7 of the specification.
+``sym_ready`` is low, ``sym_data`` holds its value. While ``sym_valid`` is
+low, ``sym_data`` can take any value. Backpressure on ``sym_ready`` stops
+every lane together. The record format is given in section 2.7 of the
+specification.
 
 The records of one segment come in symbol order. The interleaving of
 records of different segments, and of different lanes across beats, depends
@@ -121,7 +129,12 @@ The slave answers ERROR, and the access has no effect, in these cases:
 * any access while the AHB half or the core half of the bridge is in reset
   or held in reset by the other side;
 * a coefficient access to a lane that is not idle, or while BIST runs;
-* a start of a lane that is not idle, or while BIST runs.
+* a start (a CTRL write with start set and stop clear) of a lane that is
+  not idle, or while BIST runs.
+
+An access that the core executed just before ``core_rst_n`` took hold is
+answered ERROR too. A coefficient write among these keeps its effect,
+because the RAM keeps its words through the reset.
 
 A write to a read-only register is ignored with OKAY. A read of a
 write-only field returns 0.
@@ -141,9 +154,11 @@ Offset   Name          Access  Fields
 0x0000   ID            RO      0x44434452
 0x0004   CONFIG        RO      [3:0] lanes (4), [7:4] segments per lane (8)
 0x0008   STATUS        RO      [2l+1:2l] state of lane l (0 idle, 1 running, 2 draining),
-                               [8+l] done of lane l, [16] BIST active
-0x000C   DISCARDS      RW      [15:0] blocks returned with no request outstanding,
-                               saturating; any write clears it
+                               [8+l] done of lane l, set as the lane enters draining
+                               with every segment finished and cleared by a start,
+                               [16] BIST active
+0x000C   DISCARDS      RW      [15:0] blocks returned with no request outstanding
+                               (section 2.2), saturating; any write clears it
 =======  ============  ======  =========================================================
 
 5.2 Lane registers
@@ -186,10 +201,11 @@ A start and a stop written together start nothing and stop a running lane.
 -----------------------
 
 Lane ``l``'s coefficient RAM is at 0x1000 + 0x400 x l. Word ``p`` sits at
-offset 8p. A write to offset 8p stores the low half in a holding register,
-and a write to offset 8p + 4 writes the 64-bit word ``{high, held low}`` to
-the RAM. A read of either half reads word ``p`` from the RAM. The window
-answers only while its lane is idle and no BIST runs.
+offset 8p. Each lane has one holding register, which ``core_rst_n`` clears.
+A write to offset 8p stores the low half in it, and a write to offset
+8p + 4 writes the 64-bit word ``{high, held low}`` to the RAM. A read of
+either half reads word ``p`` from the RAM. The window answers only while its
+lane is idle and no BIST runs.
 
 6. Requests that meet
 =====================
@@ -206,10 +222,12 @@ Coefficient write or read to a lane that is not idle    ERROR, no effect
 Coefficient access while BIST runs                      ERROR, no effect
 Lane start while BIST runs                              ERROR, no effect
 BIST request while a lane is not idle                   acknowledged, not started, rejected flag set
-BIST request during a core reset                        acknowledged after the reset, not started
+BIST request during a coefficient access or lane start  acknowledged, not started, rejected flag set
+BIST request during a core reset                        acknowledged after the reset, not started,
+                                                        rejected flag not set
 AHB access during either reset                          ERROR until both bridge halves are out of reset
-Return with no request outstanding                      taken, dropped, counted in DISCARDS
-Return to a draining lane                               taken, dropped, not counted
+Return to a lane not draining, no request outstanding   taken, dropped, counted in DISCARDS
+Return to a draining lane, request outstanding or not   taken, dropped, not counted
 Start and stop written together                         stop wins
 Two lanes' requests waiting                             served in rotation
 ======================================================  =================================================
@@ -233,10 +251,18 @@ BYPASS        1111    1      bypass; every other code selects it too
 
 Macro ``3l + m`` of the mask and fail flags is lane ``l``'s even bank
 (``m`` = 0), odd bank (1) or coefficient RAM (2). An Update-DR of MBIST_CTRL
-with start set raises the BIST request with the mask held. The request
-falls by itself once the core acknowledges it. Capture-DR of MBIST_CTRL
-loads the request level and the held mask. Capture-DR of MBIST_STATUS loads
-the status as last passed from the core.
+with start set raises the BIST request with the mask held. An Update-DR with
+start clear, or while the request or its acknowledge is still high, changes
+neither the request nor the held mask. The request falls by itself once the
+core acknowledges it. Capture-DR of MBIST_CTRL loads the request level and
+the held mask. Capture-DR of MBIST_STATUS loads the status as last passed
+from the core.
+
+A request made while BIST runs stays high until the run ends. The core then
+acknowledges it and handles it as a new request, with its own mask. An
+accepted request with an empty mask starts no engine and sets done at once
+(status 0x0001). A refused request (section 6) sets rejected and keeps done
+and the fail flags. A run that starts clears all three.
 
 8. Macros in scan
 =================
@@ -250,8 +276,8 @@ Inputs                 Macros
 =====================  ============================================================
 ``scan_en`` = 1        no macro is read or written; contents and read data hold
 ``scan_mode`` = 1,     every macro can be read, none is written; a coefficient
-``scan_en`` = 0        write becomes a read of the same word, a bank write is
-                       dropped
+``scan_en`` = 0        write becomes a read of the same word and is answered
+                       OKAY on the AHB, a bank write is dropped
 ``scan_mode`` = 0,     as in function and BIST
 ``scan_en`` = 0
 =====================  ============================================================

@@ -114,9 +114,9 @@ fractional bits::
 
 ``f`` and ``ted * KP`` are sign-extended to 24 bits. A negative ``ted``
 means that the symbol was sampled late, so it moves the phase back.
-Software keeps ``STEP + f + ted * KP`` between 1 and 7 samples per symbol.
-Outside that range the window can skip a block, and the results are not
-defined.
+Software keeps ``STEP + f + ted * KP`` between 1 and 7 samples per symbol,
+both bounds included. Outside that range the window can skip a block, and
+the results are not defined.
 
 2.7 Symbol record
 -----------------
@@ -169,9 +169,12 @@ running    Segments request blocks. Once every unfinished segment holds
            segments emit symbols. A segment that has emitted ``SPAN``
            symbols is finished and stops requesting.
 draining   Entered when software stops the lane, or when every segment has
-           finished. No new requests are issued and no symbols are emitted.
-           Returned blocks are taken and dropped. The lane turns idle when no
-           request is outstanding and the pipeline is empty.
+           finished. The lane makes no new request and emits no symbols.
+           The block's two-entry request queue still presents the lane's
+           requests that it took earlier, at most two, the one on the port
+           included. Their blocks and any other returned blocks are taken
+           and dropped. The lane turns idle once the blocks of all its
+           requests have returned and the pipeline is empty.
 =========  ===================================================================
 
 A start is accepted only in idle, and a lane that finished sets its done
@@ -266,8 +269,10 @@ parallel with solid and checkerboard backgrounds::
 
     up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
 
-The run takes about 2,600 ``core_clk`` cycles. BIST overwrites samples and
-coefficients, so software reloads the coefficients afterwards.
+The run takes about 2,600 ``core_clk`` cycles. After a run every word of a
+tested macro holds 0x5555555555555555 at an even address and
+0xAAAAAAAAAAAAAAAA at an odd one. BIST overwrites samples and coefficients,
+so software reloads the coefficients afterwards.
 
 5. Clocks, resets and modes
 ===========================
@@ -294,8 +299,9 @@ All resets are active-low asynchronous inputs. ``core_rst_n`` and
 synchronously, because ASAP7's scan flops have no asynchronous clear. The
 synchronized core reset is ORed into every functional clock-gate enable, so
 that it reaches registers behind a closed gate. ``jtag_trst_n`` clears the TAP
-controller, instruction register and update registers asynchronously, as
-IEEE 1149.1 requires, through ``DFFASRHQNx1`` flops behind scan multiplexers.
+controller, instruction register, update registers and ``jtag_tdo``
+asynchronously, as IEEE 1149.1 requires, through ``DFFASRHQNx1`` flops behind
+scan multiplexers, so ``jtag_tdo`` reads 0 from the assertion on.
 In ``scan_mode`` each synchronized reset also follows its pin, so that test
 can assert it, and the last synchronizer stage, which is on a chain, is
 loaded with 0. The asynchronous clear of the TAP is held inactive.
@@ -318,7 +324,9 @@ A reset of one domain alone has these effects.
   ingress, merge and every register of the map return to their reset
   values. Macro contents are kept. The BIST engines stop and their status
   clears. Both halves of the AHB bridge are held in reset, so AHB accesses
-  get an ERROR response until both halves are out of reset. The TAP is not
+  get an ERROR response until both halves are out of reset. An access that
+  the core executed just before the reset took hold is answered ERROR too,
+  and a coefficient write among these keeps its effect. The TAP is not
   affected, and a BIST request already high at the TAP is acknowledged
   without starting BIST.
 * ``ahb_hresetn``: the AHB slave and both bridge halves reset. Core
@@ -376,8 +384,11 @@ The BIST start is a four-phase handshake. The TAP raises the request level
 with the macro mask held, the core answers with its acknowledge level, the
 TAP then lowers the request, and the core lowers the acknowledge. The core
 starts BIST only on a request that it has seen low since its own reset, and
-only while every lane is idle. A request that it refuses is acknowledged
-and flagged as rejected.
+only while every lane is idle and no coefficient access or lane start is
+being executed. A request refused because a lane is not idle, or because
+such an access or start is under way, is acknowledged and flagged as
+rejected. A request not seen low since the reset is acknowledged without
+the flag.
 
 7. Test
 =======
@@ -963,9 +974,9 @@ capture section states what the macros and the flops behind them do:
 
 * The macro contents at the first capture are those that the test's set-up
   left, because a load no longer writes them and captures never write them.
-  After a BIST run every word holds the last background of the March test,
-  so a pattern generator that models the macros as read-only memories knows
-  every word.
+  After a BIST run every word of a tested macro holds the value given in
+  section 4, so a pattern generator that models the macros as read-only
+  memories knows every word.
 * A flop that takes read data at a capture edge takes the word read at the
   edge before, or the macro's held read data where no read was enabled.
 * The held read data at the launch edge of a pattern is the word read last
