@@ -222,6 +222,39 @@ L13  Citations and figures missing or wrong               low       Corrected in
 L14  The plan was silent on the release's other items     low       Section 14.10                                       the release run's record and CI's time
 ===  ===================================================  ========  ==================================================  ==========================================
 
+The plan of ECO 2 (specification, section 15) was reviewed in the same
+way, before the layouts, by a reviewer who had no part in it and read the
+requirements, the documents and both RTL copies. The reviewer ran directed
+benches of its own against the patched RTL. Its findings are R1 to R6. The
+first repair of fault 1 decided at the block engine whether a return
+answers a request; R1 and R2 showed that a request waiting at the port can
+be accepted while the stray block is still in the input buffer or the lane
+FIFO, and the repair was redone to decide at the port. The first repair of
+fault 3 acted one core cycle after the request toggle, on an unbounded pin
+path; R3 led to the bound and the second cycle.
+
+===  ===================================================  ========  ==================================================  ==========================================
+No.  Failing case                                         Severity  Fix                                                 Cover
+===  ===================================================  ========  ==================================================  ==========================================
+R1   A stray block taken at the port one to four edges    high      The answer is decided at the port and carried       ``stray_block`` with the acceptance swept
+     before its segment's waiting request is accepted               with the block (section 15.3)                       over the edges after the stray
+     is still written as that request's answer
+R2   The same in a draining lane lets the lane turn       high      As R1: ``r`` falls only on a block that answers a   ``stray_block``, draining case
+     idle with a block still owed, which then lands in              request
+     the next run
+R3   The pin's path to the bridge's synchronizer was      medium    The path is bounded to one core period, and the     sign-off ``slack`` (maximum delay), the
+     bound only by one AHB period, so a late pin could              core half waits two cycles after the toggle         ``ahb_reset_write`` sweep
+     arrive after the toggle and start the access
+R4   The documents called TMS high at the TRST release    low       Stated as the block's requirement on the chip, the  reading of the documents
+     a rule of IEEE 1149.1                                          condition under which the standard makes the
+                                                                    release deterministic
+R5   The SDC comment still described a synchronized       low       Comment and section 15.3 corrected                  reading of the constraints
+     TRST release, and section 15.4 claimed a recovery
+     check that the constraints do not make
+R6   The hold's start was understated                     low       4 AHB plus 4 core cycles given (13.3 ns at 1.2      ``resets``
+                                                                    GHz), within the 22.5 ns minimum
+===  ===================================================  ========  ==================================================  ==========================================
+
 2. Status of the covers
 =======================
 

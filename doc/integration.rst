@@ -250,6 +250,10 @@ Reset             Minimum length                               Clocks that must 
 ``jtag_trst_n``   one ``jtag_tck`` period (20 ns)              none for the TAP's own clear
 ================  ===========================================  ==============================
 
+The chip must hold ``jtag_tms`` high while ``jtag_trst_n`` rises, the
+condition under which IEEE 1149.1 makes the release deterministic, because
+the levels with ECO 2 release the TAP's clear without a synchronizer.
+
 The acquisition memory controller must clear its request queue whenever
 ``core_rst_n`` is asserted. No register of the block survives the reset to
 tell a stale return from a new one.

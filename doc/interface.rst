@@ -238,7 +238,11 @@ Two lanes' requests waiting                             served in rotation
 The TAP follows IEEE 1149.1. ``jtag_tdo`` changes on the falling edge of
 ``jtag_tck`` and is driven only in Shift-IR and Shift-DR; elsewhere it is 0.
 The instruction register is 4 bits and captures 0b0101. After
-Test-Logic-Reset it holds IDCODE.
+Test-Logic-Reset it holds IDCODE. ``jtag_tms`` must be high while
+``jtag_trst_n`` rises, the condition under which IEEE 1149.1 makes the
+release deterministic. The levels with ECO 2 (specification section 15)
+then follow TMS from the first rising edge of ``jtag_tck``. The released
+levels stay in Test-Logic-Reset for two edges.
 
 ============  ======  =====  ===========================================================
 Instruction   Code    Bits   Data register

@@ -331,7 +331,9 @@ A reset of one domain alone has these effects.
   without starting BIST.
 * ``ahb_hresetn``: the AHB slave and both bridge halves reset. Core
   registers and lanes keep running. An access that the core had already
-  executed keeps its effect, and no access is replayed or invented.
+  executed keeps its effect, and no access is replayed or invented. In the
+  levels with ECO 2 an access whose request reaches the core after the pin
+  has fallen is dropped (section 15).
 * ``jtag_trst_n``: the TAP enters Test-Logic-Reset, the instruction register
   holds IDCODE, and the BIST request falls. A BIST run already started in the
   core goes on to its end.
@@ -371,6 +373,7 @@ From               To             Signals                               Scheme
 ``ahb_hclk``       ``core_clk``   held address, write data, write flag  qualified
 ``core_clk``       ``ahb_hclk``   acknowledge toggle, core reset state  2-flop synchronizer
 ``ahb_hclk``       ``core_clk``   AHB reset state                       2-flop synchronizer
+``ahb_hresetn``    ``core_clk``   AHB reset pin (ECO 2)                 2-flop synchronizer
 ``core_clk``       ``ahb_hclk``   held read data and error              qualified
 ``jtag_tck``       ``core_clk``   BIST request level and macro mask     synchronizer, qualified
 ``core_clk``       ``jtag_tck``   BIST acknowledge, done, fail flags    synchronizer, qualified
@@ -1656,3 +1659,181 @@ r26      none: release 1.4's ``make release`` call          SIGNOFF PASS under t
 A trial tree before r24, with the RTL's ICGx1 on the macro pins, clocked
 the macros 44 to 64 ps after the registers' mean and missed a gate
 enable's setup by 107 ps at SS; it set the gates' drive.
+
+15. ECO 2: repairs of the shipping function
+===========================================
+
+15.1 Scope
+----------
+
+ECO 2 repairs four faults of the shipping function, the RTL of ECO 1. Each
+one breaks a rule of ``doc/interface.rst`` or of section 5.2 at a port.
+The repair is the patch ``eco/eco2_rtl.patch``, applied after ECO 1's, and
+the low-power patch of section 14 follows both. Every level that ships
+carries it: ``delphinium_cdr_eco1``, ``delphinium_cdr_1200_eco1``,
+``delphinium_cdr_compact`` and ``delphinium_cdr_lowpower``. The released
+levels ``delphinium_cdr`` and ``delphinium_cdr_1200`` stay as released and
+do not carry it.
+
+The ECO levels are laid out anew from synthesis in their grade's released
+outline, with the released floorplan, pins, grid and flow. Their frozen
+checks keep the released database's ports, pins, pin order and outline.
+ECO 1's round on the routed database (``eco/eco1_macro_enables.tcl`` and the
+flow's ECO scripts) is no longer run.
+
+15.2 Faults and repairs
+-----------------------
+
+The table gives each fault, the rule that it breaks, and the repair.
+
+=====  =======================================  =======================================  ==========================================
+Fault  Seen at the ports                        Cause                                    Repair
+=====  =======================================  =======================================  ==========================================
+1      a block returned for a segment whose     the buffer counts a request in ``r``     the ingress counts, per lane and segment,
+       request is still waiting ahead of the    from the arbiter's grant, and writes     the requests that the port accepted and
+       port is written as that request's        any return while ``r`` is not 0          no block has answered, decides at the
+       answer, and is not counted in                                                     port whether a block answers one, and
+       ``DISCARDS`` (interface 2.2)                                                      carries that bit with the block
+2      the TAP stays in Test-Logic-Reset for    the clear of the TAP is released         ``jtag_trst_n`` clears the controller,
+       the first two rising TCK edges after     through a two-flop synchronizer on       the instruction register, the request,
+       ``jtag_trst_n`` rises (interface 7)      TCK                                      the mask flag and TDO directly
+3      a write whose data phase meets the       the AHB half sees the pin through its    the core half watches the pin through a
+       fall of ``ahb_hresetn`` writes the       two-flop synchronizer and hands the      two-flop synchronizer of its own and
+       data driven after the master's reset     access to the core two edges later       starts an access two core cycles after
+       (section 5.2)                                                                     its request arrives, only while that
+                                                                                         synchronizer shows the pin high
+4      ``jtag_trst_n`` falling just after the   the TAP clears the held mask together    the mask changes only at the Update-DR
+       Update-DR of MBIST_CTRL starts BIST on   with the request, while the core takes   that raises a request, and a flag that
+       an empty mask and reports done with no   the mask up to three core cycles after   clears with the request hides it from
+       failure (section 5.2, interface 7)       the request rose                         Capture-DR
+=====  =======================================  =======================================  ==========================================
+
+15.3 Circuit
+------------
+
+Fault 1. The room rule of section 2.8 still counts in ``r`` every request
+from its grant, queued or accepted, so a segment never owes more than eight
+blocks. Whether a returned block answers a request is decided at the edge
+at which the port takes it, because a request that waits at that edge can
+be accepted before the block has passed the input buffer and the lane FIFO
+(up to four edges). The ingress keeps a count from 0 to 8 for each lane and
+segment, raised at the edge at which the port accepts a request of theirs
+and lowered when the port takes a block that answers one. A block answers a
+request when its lane's and segment's count is not 0 at the edge that takes
+it, so a block taken at the edge that accepts its request does not answer
+it. The answer bit travels with the block through the input buffer and the
+lane FIFO, and the block engine writes a block, and lowers ``r``, only when
+the bit is set. A block without it is dropped, and counted in ``DISCARDS``
+unless the lane is draining. A lane therefore turns idle only when every
+block of its accepted requests has been taken.
+
+Fault 2. The block requires ``jtag_tms`` high while ``jtag_trst_n`` rises,
+the condition under which IEEE 1149.1 makes the release deterministic. In
+Test-Logic-Reset with TMS at 1 the controller stays in Test-Logic-Reset, the
+instruction register loads IDCODE, the request and the mask flag load 0 and
+TDO loads 0, which are the values that the clear gives them. A TCK edge
+near the release therefore changes no flop, and the release needs no
+synchronizer. ``jtag_trst_n`` has no input delay, so its release is related
+to no TCK edge by the constraints, and the condition on TMS stands in for
+the removal and recovery checks. The integration notes give it as a rule for
+the chip.
+
+Fault 3. The AHB half takes the write data and toggles the request at the
+edge that ends the data phase's first cycle. A pin that falls before that
+edge reaches the core half's synchronizer within one core period, which the
+constraints hold (section 15.4), while the toggle reaches its synchronizer
+after that edge. The pin's synchronizer therefore samples the fall at most
+one core edge after the toggle's synchronizer samples the toggle, and a
+first stage that resolves late loses one more edge. The core half acts on a
+toggle two cycles after its synchronizer shows it, and only while the pin's
+synchronizer shows the pin high. An access dropped this way is neither
+executed nor answered. The hold of the core half begins at most 4
+``ahb_hclk`` plus 4 ``core_clk`` cycles after the pin falls (13.3 ns at the
+1.2 GHz grade), within the 22.5 ns minimum of section 5.2, and while held
+the acknowledge follows the delayed request, so the dropped toggle is taken
+as acknowledged. The hold lasts five core cycles past both resets, so that
+the synchronizer and the delay after it have refilled. Every AHB access
+takes two core cycles more than released.
+
+Fault 4. The core takes the mask in its idle state while its synchronized
+request is high, which can be up to three core cycles after the request
+falls. A test reset lowers the request at once. The mask therefore changes
+only at the Update-DR that raises a request, when the request was low and
+its acknowledge had fallen, so the core had seen both low, and no reset
+clears it. A flag beside the mask clears with the request, asynchronously
+on ``jtag_trst_n`` and in Test-Logic-Reset, and gates the mask's Capture-DR
+value, which reads 0 after a reset as before. The qualifier of the mask's
+crossing (the mask is held while the synchronized request can be high) then
+holds under a test reset too.
+
+15.4 Crossings and constraints
+------------------------------
+
+The crossing table of section 6 gains the AHB reset pin into ``core_clk``
+through the bridge's synchronizer, and the test reset becomes a direct
+asynchronous clear of the TAP, whose reason is that of fault 2. The
+constraints bound the pin's path to the bridge's synchronizer to one core
+period, where the bridge has it. ``ahb_hresetn`` keeps its bound of one AHB
+period to the AHB half's synchronizer and ``jtag_trst_n`` its bound of one
+TCK period.
+
+15.5 Static drop at the full-rate workload
+------------------------------------------
+
+The limits read the workload's power and the static drop over the window
+of sign-off's ``workload`` run in which all four lanes run at full rate,
+against 2.4% (3% at 1.25 times that power). The macro clock pins toggle at
+every cycle in the levels without clock gates, so the window adds mostly
+logic power. The released levels' databases read as below on this machine
+(``signoff --only power,ir`` on the rebuilt final DEFs).
+
+========================  ==========  ===========  ===========
+Level                     Power (mW)  VDD drop     VSS drop
+========================  ==========  ===========  ===========
+``delphinium_cdr``        100.57      2.275%       2.246%
+``delphinium_cdr_1200``   112.90      2.511%       2.487%
+========================  ==========  ===========  ===========
+
+The worst points lie on the macros and in the rows just north of the band,
+so the macros' feed from M5 to M7 sets the drop, as in section 11.5. In the
+flow's estimate on the 1.2 GHz grade's placed database with sign-off's
+instance power, M5 pairs on 2.7 um over the logic changed the drop by under
+1%, M5 straps on 1.08 um over the macros lowered it by 13 to 16%, and M6
+straps on 2.7 um over the macros by 14 to 20%, against 27 to 32% for M6 on
+2.7 um over the whole core, which takes a quarter of M6's tracks.
+
+15.6 Grid of the ECO levels
+---------------------------
+
+The ECO levels are laid out anew, so their grid changes with them. Their
+macro grid adds M6 straps, 0.288 um wide on a 2.7 um pitch, joined to the
+macros' M5 straps below and to the core grid's M7 above. Over the logic the
+grid stays as released, and so do the bumps and their feed points. The
+flow's estimate gives the 1.2 GHz grade 2.12% on VDD and 2.26% on VSS at
+its full-rate power, against 2.47% and 2.82% with the released grid (the
+estimate reads 0.04% below sign-off on VDD and 0.33% above it on VSS). The
+1.0667 GHz ECO level takes the same grid, because its full-rate drop of
+2.275% leaves under 6% of margin. The compact and low-power levels keep
+their own grid (section 13.5).
+
+15.7 Verification
+-----------------
+
+The testbench is locked, so ECO 2's runs are a patch, ``eco/eco2_tb.patch``,
+applied to a copy (``build/eco2/tb``) that the levels with a patched RTL
+run. Each run fails on ECO 1's RTL and passes on ECO 2's.
+
+===================  ====================================================================
+Run                  Case
+===================  ====================================================================
+``stray_block``      a block returned for a segment whose request waits on the port, and
+                     one whose request waits in the queue behind another lane's
+``trst_release``     IDCODE read at once after ``jtag_trst_n`` rises, at several phases
+``ahb_reset_write``  ``ahb_hresetn`` falling in each part of a write's address and data
+                     phases, for a lane register, CTRL and a coefficient word
+``bist_trst``        ``jtag_trst_n`` swept over the cycles after the MBIST_CTRL update
+===================  ====================================================================
+
+The twelve locked runs pass on the patched RTL as they did on ECO 1's. The
+levels are signed off again at their limits, and the frozen checks of the
+ECO levels hold their ports, pins and outline to the released databases.
