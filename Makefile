@@ -17,12 +17,19 @@ ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is not one of $(GRADES))
 endif
 
-# ECO levels: ECO=eco1 names the grade's level after ECO 1, which starts
-# from the released grade's final database in RELEASED_BUILD. Its RTL is the
-# released RTL with eco/ECO_rtl.patch applied, in build/ECO/rtl.
-ECOS       := eco1
-ECO        ?=
-eco_suffix  = $(if $(ECO),_$(ECO))
+# ECO levels: ECO=eco1 names the grade's shipping level, laid out anew from
+# synthesis in the released grade's outline, whose final database in
+# RELEASED_BUILD is the start of its frozen checks. Its RTL is the released
+# RTL with the patches of ECO_RTL_eco1 applied in turn: ECO 1's macro enables
+# in scan and ECO 2's repairs (specification sections 12 and 15).
+ECOS         := eco1
+ECO          ?=
+ECO_RTL_eco1 := eco1 eco2
+eco_suffix    = $(if $(ECO),_$(ECO))
+
+# The ECO levels' macro grid adds M6 straps on this pitch, in um
+# (specification section 15.6).
+ECO_MACRO_M6_PITCH := 2.7
 
 ifneq ($(filter-out $(ECOS),$(ECO)),)
 $(error ECO=$(ECO) is not one of $(ECOS))
@@ -30,13 +37,14 @@ endif
 
 # Outline levels: OUTLINE=compact names the 1.0667 GHz grade laid out anew in
 # the compact outline of flow/outlines.tcl (specification section 13), from
-# synthesis on, with the RTL that ECO 1's patch gives (OUTLINE_RTL_compact).
-# OUTLINE=lowpower is the same outline with the macro clock gates of
-# specification section 14: its RTL takes the low-power patch after ECO 1's.
+# synthesis on, with the shipping RTL that the patches of ECO 1 and ECO 2
+# give (OUTLINE_RTL_compact). OUTLINE=lowpower is the same outline with the
+# macro clock gates of specification section 14: its RTL takes the low-power
+# patch after those two.
 OUTLINES             := compact lowpower
 OUTLINE              ?=
-OUTLINE_RTL_compact  := eco1
-OUTLINE_RTL_lowpower := eco1 lowpower
+OUTLINE_RTL_compact  := eco1 eco2
+OUTLINE_RTL_lowpower := eco1 eco2 lowpower
 outline_suffix        = $(if $(OUTLINE),_$(OUTLINE))
 
 ifneq ($(filter-out $(OUTLINES),$(OUTLINE)),)
@@ -52,7 +60,7 @@ LEVEL := $(TOP)$(grade_suffix)$(eco_suffix)$(outline_suffix)
 
 # The patches that give the level's RTL, applied in turn: its ECO's, or its
 # outline's. The patched copy is named after the last.
-RTL_PATCHES := $(or $(ECO),$(OUTLINE_RTL_$(OUTLINE)))
+RTL_PATCHES := $(or $(ECO_RTL_$(ECO)),$(OUTLINE_RTL_$(OUTLINE)))
 RTL_PATCH   := $(lastword $(RTL_PATCHES))
 
 # Sign-off's supply bumps: the grades and their ECO levels share the released
@@ -63,8 +71,8 @@ RELEASED_BUILD := build/flow$(grade_suffix)$(outline_suffix)
 BUILD          ?= build/flow$(grade_suffix)$(eco_suffix)$(outline_suffix)
 
 # The database that sign-off judges, and the hold cells in it
-FINAL_STAGE ?= $(if $(ECO),8_$(ECO),7_eco)
-HOLD_CELLS  ?= $(BUILD)/$(if $(ECO),8_$(ECO),4_cts).hold_cells
+FINAL_STAGE ?= 7_eco
+HOLD_CELLS  ?= $(BUILD)/4_cts.hold_cells
 
 # The simulations of the netlist run the core clock at the grade's period,
 # read from its constraints.
@@ -204,7 +212,7 @@ LAYOUT_ENV_grt    := ROUTE_GLOBAL_ONLY=1
 LAYOUT_HOOKS_floorplan := $(wildcard flow/scan_swap.tcl) flow/outlines.tcl
 LAYOUT_ENV_floorplan   := $(if $(OUTLINE),OUTLINE=$(OUTLINE))
 LAYOUT_HOOKS_pdn       := flow/outlines.tcl
-LAYOUT_ENV_pdn         := $(if $(OUTLINE),OUTLINE=$(OUTLINE))
+LAYOUT_ENV_pdn         := $(if $(OUTLINE),OUTLINE=$(OUTLINE)) $(if $(ECO),MACRO_M6_PITCH=$(ECO_MACRO_M6_PITCH))
 LAYOUT_HOOKS_place     := $(wildcard flow/scan_stitch.tcl) flow/outlines.tcl
 LAYOUT_ENV_place       := $(if $(OUTLINE),OUTLINE=$(OUTLINE))
 
@@ -365,8 +373,7 @@ level-signoff level-release:
 
 level-layout:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
-	$(if $(ECO),$(MAKE) eco-rtl synth eco-layout eco-proof,$(MAKE) finish gds eco $(if $(OUTLINE),equiv) \
-	    $(if $(filter lowpower,$(OUTLINE)),lowpower-proof))
+	$(MAKE) finish gds eco $(if $(RTL_PATCH),equiv) $(if $(filter lowpower,$(OUTLINE)),lowpower-proof)
 
 level-check-signoff level-check-release:
 	$(MAKE) power-sources BUILD=$(RELEASED_BUILD) ECO=
@@ -374,10 +381,10 @@ level-check-signoff level-check-release:
 	signoff run signoff/$(LEVEL).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) \
 	    $(if $(filter level-check-release,$@),--release,--record) --out $(SIGNOFF_OUT)
 
-# An ECO level's own checks, and those of a level built from a patched RTL,
-# hold the macros in shift and capture, and run the capture check on three
-# seeds against the patched RTL.
-ECO_CHECK_ENV = $(if $(RTL_PATCH),START_BUILD=$(RELEASED_BUILD) SCAN_SHIFT_MACROS=hold CAPTURE_STRICT_MACROS=1 \
+# The own checks of a level built from a patched RTL hold the macros in
+# shift and capture, and run the capture check on three seeds against the
+# patched RTL.
+ECO_CHECK_ENV = $(if $(RTL_PATCH),SCAN_SHIFT_MACROS=hold CAPTURE_STRICT_MACROS=1 \
                   CAPTURE_RTL_DIR=$(ECO_RTL_DIR) CAPTURE_SEEDS='1 2 3')
 
 .PHONY: own-checks
@@ -724,11 +731,14 @@ $(READBACK_DIR)/budget_top_%.tsv: $(READBACK_DIR)/budget_model_%.tsv $(HANDOFF_D
 	@test -s $@
 
 # ECO_TCL names hand edits, ECO_SPEF sign-off's parasitics as {corner file ...}.
-# The compact outline's round also repairs drive strength on the routed wires,
-# and the low-power level's round repairs slew on them.
+# The round of the compact outline and of the ECO levels, laid out anew with
+# ECO 1's gating behind scan_mode, also repairs drive strength on the routed
+# wires, and the low-power level's round repairs slew on them.
 ECO_TCL_compact  := eco/compact_drive_slew.tcl
 ECO_TCL_lowpower := eco/lowpower_slew.tcl
-ECO_TCL  ?= $(or $(ECO_TCL_$(OUTLINE)),eco/scan_control_slew.tcl)
+ECO_TCL_eco1     := eco/compact_drive_slew.tcl
+LEVEL_ECO_TCL    := $(or $(ECO_TCL_$(OUTLINE)),$(ECO_TCL_$(ECO)))
+ECO_TCL  ?= $(or $(LEVEL_ECO_TCL),eco/scan_control_slew.tcl)
 ECO_SPEF ?=
 
 eco: $(BUILD)/7_eco.odb
@@ -739,7 +749,7 @@ $(REPORT_DIR)/6_final_drc.rpt: $(BUILD)/6_final.odb
 
 $(STAMP_DIR)/eco.sha256: $(BUILD)/6_final.odb $(REPORT_DIR)/6_final_drc.rpt flow/eco.tcl flow/settings.tcl flow/corners.tcl \
         flow/outlines.tcl \
-        $(ECO_TCL) $(if $(ECO_TCL_$(OUTLINE)),eco/scan_control_slew.tcl) $(SDC_FILES) tools/tools.mk FORCE
+        $(ECO_TCL) $(if $(LEVEL_ECO_TCL),eco/scan_control_slew.tcl) $(SDC_FILES) tools/tools.mk FORCE
 	$(call stamp,$^,eco $(ECO_SPEF) $(LAYOUT_SETTINGS))
 
 $(BUILD)/7_eco.odb: $(STAMP_DIR)/eco.sha256
@@ -753,10 +763,24 @@ $(BUILD)/7_eco.odb: $(STAMP_DIR)/eco.sha256
 # ECO levels
 # ------------------------------------------------------------------------------
 
-# The patched copy of the released RTL. Both grades and the compact outline
-# share it.
-.PHONY: eco-rtl eco-layout eco-proof
-eco-rtl: $(RTL_FILES)
+# The patched copy of the released RTL. Both grades' ECO levels and the
+# compact outline share it. Every level with a patched RTL also takes the
+# testbench with ECO 2's runs, a patched copy of the locked testbench.
+ECO_BENCH_DIR   := build/eco2/tb
+ECO_BENCH       := $(ECO_BENCH_DIR)/delphinium_cdr_tb.sv
+ECO_BENCH_RUNS  := lock=stray_block resets=trst_release ahb=ahb_reset_write bist=bist_trst
+
+.PHONY: eco-rtl eco-bench
+eco-rtl: $(RTL_FILES) $(if $(RTL_PATCH),$(ECO_BENCH))
+eco-bench: $(ECO_BENCH)
+
+$(ECO_BENCH_DIR)/patch.sha256: tb/delphinium_cdr_tb.sv eco/eco2_tb.patch FORCE
+	$(call stamp,$^,eco2 bench)
+
+$(ECO_BENCH): $(ECO_BENCH_DIR)/patch.sha256
+	rm -f $@
+	cp tb/delphinium_cdr_tb.sv $@
+	cd $(ECO_BENCH_DIR) && patch -p2 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/eco2_tb.patch
 
 ifneq ($(RTL_PATCH),)
 $(ECO_RTL_DIR)/patch.sha256: $(RELEASED_RTL_FILES) $(foreach patch,$(RTL_PATCHES),eco/$(patch)_rtl.patch) FORCE
@@ -770,81 +794,18 @@ $(RTL_FILES) &: $(ECO_RTL_DIR)/patch.sha256
 	touch $(RTL_FILES)
 endif
 
-ifneq ($(ECO),)
-
-# The ECO round on the released grade's final database: the edits of
-# eco/ECO_*.tcl, new cells in free sites, the touched nets routed again.
-ECO_START    := $(RELEASED_BUILD)/7_eco.odb
-ECO_EDITS    := $(wildcard eco/$(ECO)_*.tcl)
-ECO_DATABASE := $(BUILD)/$(FINAL_STAGE).odb
-
-eco-layout: $(ECO_DATABASE)
-
-# Three sessions: the edits and placement, which write the DEF with the
-# touched nets unrouted; the routing of those nets alone, with every other
-# net held; and, after the splice, the checks and the database.
-ECO_BASE := $(BUILD)/$(FINAL_STAGE)
-
-$(STAMP_DIR)/$(ECO).sha256: $(ECO_START) $(RELEASED_BUILD)/4_cts.hold_cells flow/eco_function.tcl \
-        flow/eco_route_nets.tcl flow/splice_nets.py flow/eco_finish.tcl flow/settings.tcl flow/corners.tcl \
-        $(ECO_EDITS) $(SDC_FILES) tools/tools.mk FORCE
-	$(call stamp,$^,$(ECO) $(LAYOUT_SETTINGS))
-
-$(ECO_DATABASE): $(STAMP_DIR)/$(ECO).sha256
-	rm -f $@ $(ECO_BASE).def $(ECO_BASE)_placed.def $(ECO_BASE)_routed_nets.def
-	$(call timed,$(ECO),$(layout_env) IN_DB='$(ECO_START)' OUT_DB='$@' ECO_TCL='$(ECO_EDITS)' \
-	    HOLD_LIST='$(RELEASED_BUILD)/4_cts.hold_cells' \
-	    $(call pnr_run,flow/eco_function.tcl,$(LOG_DIR)/$(ECO).log))
-	$(call timed,$(ECO)_route,$(layout_env) ECO_DEF_IN='$(ECO_BASE)_placed.def' \
-	    ECO_NETS='$(REPORT_DIR)/$(FINAL_STAGE)_nets.txt' ECO_DEF_OUT='$(ECO_BASE)_routed_nets.def' \
-	    ECO_DRC_REPORT='$(REPORT_DIR)/$(FINAL_STAGE)_route_drc.rpt' \
-	    $(call pnr_run,flow/eco_route_nets.tcl,$(LOG_DIR)/$(ECO)_route.log))
-	python3 flow/splice_nets.py --base $(ECO_BASE)_placed.def --routed $(ECO_BASE)_routed_nets.def \
-	    --nets $(REPORT_DIR)/$(FINAL_STAGE)_nets.txt -o $(ECO_BASE).def
-	$(call timed,$(ECO)_finish,$(layout_env) IN_DEF='$(ECO_BASE).def' OUT_DB='$@' \
-	    $(call pnr_run,flow/eco_finish.tcl,$(LOG_DIR)/$(ECO)_finish.log))
-	@test -s $@
-$(HOLD_CELLS): $(ECO_DATABASE)
-	@test -s $@
-
-# The patched RTL's netlist against the patched RTL (make equiv), and against
-# the released RTL with scan_mode and scan_en low. The checker takes only a
-# gate netlist as the candidate, so the two proofs together give the patched
-# RTL equal to the released RTL with both inputs low. The second proof reads
-# the released RTL in place of the patched copy.
-ECO_PROOF_DIR       ?= $(BUILD)/eco_proof
-ECO_PROOF_CONSTANTS ?= scan_en=0 scan_mode=0
-
-$(ECO_PROOF_DIR)/passed: EQUIV_DIR := $(ECO_PROOF_DIR)
-$(ECO_PROOF_DIR)/passed: EQUIV_CONSTANTS := $(ECO_PROOF_CONSTANTS)
-
-$(STAMP_DIR)/$(notdir $(ECO_PROOF_DIR)).sha256: $(SYNTH_NETLIST) $(RELEASED_RTL_FILES) $(RTL_FILES) $(EQUIV_JOB) \
-        tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS) FORCE
-	$(call stamp,$^,$(TOP) released RTL $(EQUIV_CLOCKS) $(ECO_PROOF_CONSTANTS) $(EQUIV_SCAN_PORTS) $(TOOL_VERSIONS))
-
-$(ECO_PROOF_DIR)/passed: $(STAMP_DIR)/$(notdir $(ECO_PROOF_DIR)).sha256
-	@mkdir -p $(EQUIV_DIR)/in $(LOG_DIR)
-	rm -f $@
-	$(subst $(RTL_FILES),$(RELEASED_RTL_FILES),$(EQUIV_REFERENCE)) > $(LOG_DIR)/eco_proof_reference.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/eco_proof_reference.log; exit 1; }
-	$(EQUIV_RUN) > $(LOG_DIR)/eco_proof.log 2>&1 || { tail -20 $(LOG_DIR)/eco_proof.log; exit 1; }
-	cp $< $@
-
-eco-proof: $(BUILD)/equiv/passed $(ECO_PROOF_DIR)/passed
-endif
-
-# The low-power level's netlist against ECO 1's RTL with the low-power
-# memory wrappers, scan_en and scan_mode free, and the netlist's clock gates
-# read as register enables. The macros' gated clock pins differ from ECO 1's
-# free-running ones by design, which the checker cannot equate, so the
-# reference keeps the gated wrappers and make macro-access compares the
-# macros' accesses. The proof thus shows that the logic's gates of
+# The low-power level's netlist against the shipping RTL (ECO 1 and ECO 2)
+# with the low-power memory wrappers, scan_en and scan_mode free, and the
+# netlist's clock gates read as register enables. The macros' gated clock
+# pins differ from the shipping RTL's free-running ones by design, which the
+# checker cannot equate, so the reference keeps the gated wrappers and make
+# macro-access compares the macros' accesses. The proof thus shows that the logic's gates of
 # specification section 14.6 change no register and no port.
 ifeq ($(OUTLINE),lowpower)
 LOWPOWER_PROOF_DIR := $(BUILD)/lowpower_proof
 LOWPOWER_WRAPPERS  := cdr_sram_1r1w.v cdr_sram_1rw.v
 LOWPOWER_REFERENCE := $(foreach file,$(RTL_FILES),$(if $(filter $(LOWPOWER_WRAPPERS),$(notdir $(file))),$(file), \
-                        $(subst build/lowpower/rtl/,build/eco1/rtl/,$(file))))
+                        $(subst build/lowpower/rtl/,build/eco2/rtl/,$(file))))
 
 .PHONY: lowpower-proof
 lowpower-proof: $(LOWPOWER_PROOF_DIR)/passed
@@ -911,7 +872,34 @@ sim: $(SIM_FILELIST)
 bench: $(BENCH_FILELIST)
 	$(BENCH_RUN) +test=$(TEST)
 
-# Macro accesses of the low-power RTL against ECO 1's, every bench run, and
+# ECO 2's runs of the patched testbench on ECO 1's RTL, in the simulator
+# alone. Each of them must fail there, as each passes in sign-off's bench on
+# the shipping RTL.
+ECO2_BEFORE_DIR := build/eco2_before
+
+.PHONY: eco2-runs-before
+eco2-runs-before: $(ECO_BENCH) $(BENCH_FILELIST) $(RELEASED_RTL_FILES) eco/eco1_rtl.patch
+	rm -rf $(ECO2_BEFORE_DIR)
+	mkdir -p $(ECO2_BEFORE_DIR)/rtl
+	cp $(RELEASED_RTL_FILES) $(ECO2_BEFORE_DIR)/rtl/
+	cd $(ECO2_BEFORE_DIR)/rtl && patch -p2 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/eco1_rtl.patch
+	sed -e 's|^rtl/cdr_|$(ECO2_BEFORE_DIR)/rtl/cdr_|' -e 's|^rtl/delphinium|$(ECO2_BEFORE_DIR)/rtl/delphinium|' \
+	    -e 's|^tb/delphinium_cdr_tb.sv|$(ECO_BENCH)|' $(BENCH_FILELIST) > $(ECO2_BEFORE_DIR)/bench.f
+	status=0; \
+	for run in $(ECO_BENCH_RUNS); do \
+	    name=$${run#*=}; \
+	    $(subst $(BENCH_FILELIST),$(ECO2_BEFORE_DIR)/bench.f,$(BENCH_RUN)) +test=$$name \
+	        > $(ECO2_BEFORE_DIR)/$$name.log 2>&1; \
+	    if grep -q '^BENCH FAIL' $(ECO2_BEFORE_DIR)/$$name.log; then \
+	        echo "$$name: fails on ECO 1's RTL, as it must"; \
+	    else \
+	        echo "$$name: did not fail on ECO 1's RTL"; tail -5 $(ECO2_BEFORE_DIR)/$$name.log; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# Macro accesses of the low-power RTL against the shipping RTL's, every bench
+# run, and
 # the same check on a mutant that drops write edges, which must fail
 .PHONY: macro-access macro-access-mutant
 MACRO_ACCESS_INPUTS = $(BENCH_FILELIST) tests/macro_trace.sv tests/macro_port_watch.sv scripts/macro_access_check
@@ -942,18 +930,21 @@ power-breakdown: $(BUILD)/$(FINAL_STAGE).def scripts/power_breakdown.py
 design_1200.json: design.json scripts/grade_design.py
 	python3 scripts/grade_design.py --design design.json --clock core_clk --period-ns 0.8333 -o $@
 
-# An ECO level's description names the patched RTL in build/ECO/rtl.
-design_eco1.json: design.json scripts/grade_design.py
-	python3 scripts/grade_design.py --design design.json --clock core_clk --period-ns 0.9375 \
-	    --rtl-dir build/eco1/rtl -o $@
-design_1200_eco1.json: design.json scripts/grade_design.py
-	python3 scripts/grade_design.py --design design.json --clock core_clk --period-ns 0.8333 \
-	    --rtl-dir build/eco1/rtl -o $@
+# An ECO level's description names the patched RTL in build/eco2/rtl and the
+# patched testbench with ECO 2's runs.
+ECO_BENCH_ARGS = --bench-dir $(ECO_BENCH_DIR) $(addprefix --repair ,$(ECO_BENCH_RUNS))
 
-# The low-power level's description names the RTL with both patches.
-design_lowpower.json: design.json scripts/grade_design.py
+design_eco1.json: design.json scripts/grade_design.py Makefile
 	python3 scripts/grade_design.py --design design.json --clock core_clk --period-ns 0.9375 \
-	    --rtl-dir build/lowpower/rtl -o $@
+	    --rtl-dir build/eco2/rtl $(ECO_BENCH_ARGS) -o $@
+design_1200_eco1.json: design.json scripts/grade_design.py Makefile
+	python3 scripts/grade_design.py --design design.json --clock core_clk --period-ns 0.8333 \
+	    --rtl-dir build/eco2/rtl $(ECO_BENCH_ARGS) -o $@
+
+# The low-power level's description names the RTL with all three patches.
+design_lowpower.json: design.json scripts/grade_design.py Makefile
+	python3 scripts/grade_design.py --design design.json --clock core_clk --period-ns 0.9375 \
+	    --rtl-dir build/lowpower/rtl $(ECO_BENCH_ARGS) -o $@
 
 # ------------------------------------------------------------------------------
 # Housekeeping

@@ -112,8 +112,17 @@ set_max_delay $ahb_period -ignore_clock_latency -from [get_ports ahb_hresetn]
 # ahb_hresetn has no hold relation to ahb_hclk.
 set_false_path -hold -from [get_ports ahb_hresetn]
 
-# jtag_trst_n clears the TAP asynchronously and its release is synchronized
-# to jtag_tck. Bound its wire to one TCK period.
+# In the levels with ECO 2 the pin also enters core_clk through the bridge's
+# synchronizer, which drops an access whose request meets the assertion. The
+# drop relies on the pin reaching that synchronizer within one core period.
+set bridge_reset_sync [get_cells -quiet {u_bridge.u_ahb_reset_sync.stage1*}]
+if {[llength $bridge_reset_sync] > 0} {
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports ahb_hresetn] -to $bridge_reset_sync
+}
+
+# jtag_trst_n clears the TAP asynchronously. The released levels synchronize
+# its release to jtag_tck; the levels with ECO 2 rely on jtag_tms being high
+# while it rises. Bound its wire to one TCK period.
 set_max_delay $tck_period -ignore_clock_latency -from [get_ports jtag_trst_n]
 # jtag_trst_n has no hold relation to jtag_tck.
 set_false_path -hold -from [get_ports jtag_trst_n]

@@ -1,6 +1,6 @@
 # ==============================================================================
 # compact_drive_slew.tcl
-# ECO edits of the compact outline: the scan_mode tree, then its weak drivers
+# ECO edits of new layouts: the scan_mode tree, then its weak drivers
 # ==============================================================================
 
 # Every mode holds scan_mode constant, so the flow's repair leaves its cone
@@ -12,8 +12,9 @@
 # After the edits of the released levels, every fractional-drive cell that
 # only scan_mode and scan_en drive, through cells that they alone drive,
 # takes the same function at drive x2 (x1 where the kit has no x2). Hold buffers (HB*) and the few functions that
-# the kit has only in fractional drive stay, and are counted. The released levels keep their own round, so that their
-# databases do not change.
+# the kit has only in fractional drive stay, and are counted. The ECO levels, laid out anew in the released outline
+# since ECO 2, showed the same on the scan_mode inverters (12 pins at up to 555 ps at SS). The released levels keep
+# their own round, so that their databases do not change.
 
 source [file join [file dirname [info script]] scan_control_slew.tcl]
 

@@ -72,6 +72,16 @@ add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
+# The ECO levels' full-rate workload draws most of its current through the
+# macros, whose feed from M5 to M7 sets the drop, so their macro grid adds M6
+# straps on twice the core grid's density (specification section 15.6).
+set macro_m6_pitch [env_or MACRO_M6_PITCH 0]
+if {$macro_m6_pitch > 0} {
+    add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch $macro_m6_pitch \
+        -offset [expr {$macro_m6_pitch / 2.0}]
+    add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
 pdngen
 
 # A rail or cell that the grid does not reach stops the stage.

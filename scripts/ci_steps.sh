@@ -64,9 +64,10 @@ step model-cases     python3 model/gen_cases.py --check
 # patched netlist is placed in its grade's released outline. The levels run
 # side by side with two cores each, beside the steps below, and are tallied
 # at the end.
-# The patched RTL of ECO 1, which the ECO levels and the compact outline
-# share, is made once before they start.
-step eco1-rtl        make eco-rtl ECO=eco1
+# The patched RTL of ECO 1 and ECO 2, which the ECO levels and the compact
+# outline share, and the testbench with ECO 2's runs are made once before
+# they start.
+step eco-rtl         make eco-rtl ECO=eco1
 step lowpower-rtl    make eco-rtl OUTLINE=lowpower
 
 EARLY_LEVELS=${CI_EARLY_LEVELS:-"1200 1067-eco1 1200-eco1 1067-compact 1067-lowpower"}
@@ -124,13 +125,15 @@ step signoff-function verdict "$LOG_DIR/signoff-function.out" \
     signoff run "$CONFIG" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j 4 \
     --out "$SIGNOFF_OUT/ci_function"
 
-# The ECO 1 level's patched copy of the RTL (made above): lock, design and bench
+# The ECO level's patched copy of the RTL and of the testbench (made above):
+# lock, design and bench, and ECO 2's runs on ECO 1's RTL, where each must fail
 step eco1-function   verdict "$LOG_DIR/eco1-function.out" \
     signoff run signoff/delphinium_cdr_eco1.toml --only lock,design,bench -j 4 \
     --out "$SIGNOFF_OUT/ci_eco1_function"
+step eco2-before     make eco2-runs-before
 
 # The low-power level's RTL: lock, design and bench, and each macro's
-# accesses against ECO 1's RTL over every bench run, which must fail on a
+# accesses against the shipping RTL over every bench run, which must fail on a
 # mutant that drops write edges
 step lowpower-function verdict "$LOG_DIR/lowpower-function.out" \
     signoff run signoff/delphinium_cdr_lowpower.toml --only lock,design,bench -j 4 \

@@ -1,17 +1,17 @@
 # ==============================================================================
 # delphinium_cdr_1200_eco1.toml
-# Sign-off configuration of the 1.2 GHz grade after ECO 1
+# Sign-off configuration of the 1.2 GHz grade after ECO 1 and ECO 2
 # ==============================================================================
 
 include = ["signoff/delphinium_cdr_1200_eco1.limits.toml", "signoff/delphinium_cdr.power.toml"]
 design  = "design_1200_eco1.json"
 
-# The ECO level's build folder and final stage, 8_eco1, made by the ECO script
-# from the released level's final database. files.synth is the patched RTL's
-# netlist.
+# The level's build folder and final stage, the flow's ECO database 7_eco.
+# It is laid out anew from synthesis in the released grade's outline, with the
+# RTL of ECO 1 and ECO 2 (specification sections 12 and 15).
 [vars]
 build = "build/flow_1200_eco1"
-final = "8_eco1"
+final = "7_eco"
 
 [files]
 synth = "$build/1_synth.v"
@@ -19,29 +19,15 @@ def   = "$build/$final.def"
 gds   = "$build/$final.gds"
 
 # ------------------------------------------------------------------------------
-# ECO 1
+# Released outline
 # ------------------------------------------------------------------------------
 
-# The released level's final database is the start. Logic and netlist change
-# by design, and the figures below hold the change to the plan: 36 new cells
-# (four lanes of an inverter, a NOR2, a buffer and six AND2 gates), no start
-# cell moved, and the 65 nets whose pins change.
+# The released grade's final database is the start. The level keeps its
+# ports, pins, pin order and outline, which are what the chip sees of it.
 [frozen]
 start  = "build/flow_1200/7_eco.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "ECO 1 adds the scan blocking of the macro enables to the released layout"
-
-[[goal]]
-figure = "cells_added"
-max    = 36
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 65
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the shipping function is laid out anew in the released grade's outline, with its pins"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -149,12 +135,18 @@ reason = "core reset pin, through its two-flop reset synchronizer"
 [[crossing]]
 scheme = "reset"
 from   = ["ahb_hresetn"]
-to     = ["u_ahb_reset.stage"]
+to     = ["u_ahb_reset.stage", "u_bridge.u_ahb_reset_sync.stage1"]
 modes  = ["func", "bist"]
-reason = "AHB reset pin, through its two-flop reset synchronizer"
+reason = "AHB reset pin, through its two-flop reset synchronizer, and through the bridge's two-flop synchronizer into the core domain, where an access whose request meets the assertion is dropped"
 
 [[crossing]]
 scheme = "reset"
+from   = ["ahb_hresetn"]
+to     = ["u_bridge.u_ahb_reset_sync.stage1"]
+modes  = ["shift"]
+reason = "in shift the tester times the AHB reset pin with ahb_hclk; it enters core_clk only through the bridge's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
 from   = ["jtag_trst_n"]
-to     = ["u_tap.release_sync"]
-reason = "TRST clears the TAP asynchronously; its release is synchronized to TCK"
+reason = "TRST clears the TAP controller, instruction register, BIST request and TDO flops asynchronously; the block requires TMS high while TRST rises, as IEEE 1149.1 provides, so each of them takes its cleared value again at the first TCK edge and the release needs no synchronizer"

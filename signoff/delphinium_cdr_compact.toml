@@ -5,9 +5,9 @@
 
 include = ["signoff/delphinium_cdr_compact.limits.toml", "signoff/delphinium_cdr_compact.power.toml"]
 
-# The level ships the RTL of ECO 1 (the released RTL with eco/eco1_rtl.patch,
-# in build/eco1/rtl), at the released grade's clock, so it shares the ECO 1
-# level's design description.
+# The level ships the RTL of ECO 1 and ECO 2 (the released RTL with
+# eco/eco1_rtl.patch and eco/eco2_rtl.patch, in build/eco2/rtl), at the
+# released grade's clock, so it shares the ECO level's design description.
 design  = "design_eco1.json"
 
 # The level's build folder (make OUTLINE=compact) and final stage, the flow's
@@ -124,12 +124,18 @@ reason = "core reset pin, through its two-flop reset synchronizer"
 [[crossing]]
 scheme = "reset"
 from   = ["ahb_hresetn"]
-to     = ["u_ahb_reset.stage"]
+to     = ["u_ahb_reset.stage", "u_bridge.u_ahb_reset_sync.stage1"]
 modes  = ["func", "bist"]
-reason = "AHB reset pin, through its two-flop reset synchronizer"
+reason = "AHB reset pin, through its two-flop reset synchronizer, and through the bridge's two-flop synchronizer into the core domain, where an access whose request meets the assertion is dropped"
 
 [[crossing]]
 scheme = "reset"
+from   = ["ahb_hresetn"]
+to     = ["u_bridge.u_ahb_reset_sync.stage1"]
+modes  = ["shift"]
+reason = "in shift the tester times the AHB reset pin with ahb_hclk; it enters core_clk only through the bridge's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
 from   = ["jtag_trst_n"]
-to     = ["u_tap.release_sync"]
-reason = "TRST clears the TAP asynchronously; its release is synchronized to TCK"
+reason = "TRST clears the TAP controller, instruction register, BIST request and TDO flops asynchronously; the block requires TMS high while TRST rises, as IEEE 1149.1 provides, so each of them takes its cleared value again at the first TCK edge and the release needs no synchronizer"

@@ -5,8 +5,8 @@
 
 include = ["signoff/delphinium_cdr_lowpower.limits.toml", "signoff/delphinium_cdr_lowpower.power.toml"]
 
-# The level ships the RTL of ECO 1 with the macro clock gates of the
-# low-power patch (build/lowpower/rtl), at the released grade's clock.
+# The level ships the RTL of ECO 1 and ECO 2 with the macro clock gates of
+# the low-power patch (build/lowpower/rtl), at the released grade's clock.
 design  = "design_lowpower.json"
 
 # The level's build folder (make OUTLINE=lowpower) and final stage, the
@@ -123,12 +123,18 @@ reason = "core reset pin, through its two-flop reset synchronizer"
 [[crossing]]
 scheme = "reset"
 from   = ["ahb_hresetn"]
-to     = ["u_ahb_reset.stage"]
+to     = ["u_ahb_reset.stage", "u_bridge.u_ahb_reset_sync.stage1"]
 modes  = ["func", "bist"]
-reason = "AHB reset pin, through its two-flop reset synchronizer"
+reason = "AHB reset pin, through its two-flop reset synchronizer, and through the bridge's two-flop synchronizer into the core domain, where an access whose request meets the assertion is dropped"
 
 [[crossing]]
 scheme = "reset"
+from   = ["ahb_hresetn"]
+to     = ["u_bridge.u_ahb_reset_sync.stage1"]
+modes  = ["shift"]
+reason = "in shift the tester times the AHB reset pin with ahb_hclk; it enters core_clk only through the bridge's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
 from   = ["jtag_trst_n"]
-to     = ["u_tap.release_sync"]
-reason = "TRST clears the TAP asynchronously; its release is synchronized to TCK"
+reason = "TRST clears the TAP controller, instruction register, BIST request and TDO flops asynchronously; the block requires TMS high while TRST rises, as IEEE 1149.1 provides, so each of them takes its cleared value again at the first TCK edge and the release needs no synchronizer"
