@@ -27,8 +27,9 @@ ECO          ?=
 ECO_RTL_eco1 := eco1 eco2
 eco_suffix    = $(if $(ECO),_$(ECO))
 
-# The ECO levels' macro grid adds M6 straps on this pitch, in um
-# (specification section 15.6).
+# The ECO levels' grid takes the core M5 pairs and adds M6 straps over the
+# macros on these pitches, in um (specification section 15.6).
+ECO_M5_PITCH       := 2.7
 ECO_MACRO_M6_PITCH := 2.7
 
 ifneq ($(filter-out $(ECOS),$(ECO)),)
@@ -212,7 +213,8 @@ LAYOUT_ENV_grt    := ROUTE_GLOBAL_ONLY=1
 LAYOUT_HOOKS_floorplan := $(wildcard flow/scan_swap.tcl) flow/outlines.tcl
 LAYOUT_ENV_floorplan   := $(if $(OUTLINE),OUTLINE=$(OUTLINE))
 LAYOUT_HOOKS_pdn       := flow/outlines.tcl
-LAYOUT_ENV_pdn         := $(if $(OUTLINE),OUTLINE=$(OUTLINE)) $(if $(ECO),MACRO_M6_PITCH=$(ECO_MACRO_M6_PITCH))
+LAYOUT_ENV_pdn         := $(if $(OUTLINE),OUTLINE=$(OUTLINE)) \
+                          $(if $(ECO),M5_PITCH=$(ECO_M5_PITCH) MACRO_M6_PITCH=$(ECO_MACRO_M6_PITCH))
 LAYOUT_HOOKS_place     := $(wildcard flow/scan_stitch.tcl) flow/outlines.tcl
 LAYOUT_ENV_place       := $(if $(OUTLINE),OUTLINE=$(OUTLINE))
 

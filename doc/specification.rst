@@ -1807,14 +1807,19 @@ straps on 2.7 um over the macros by 14 to 20%, against 27 to 32% for M6 on
 
 The ECO levels are laid out anew, so their grid changes with them. Their
 macro grid adds M6 straps, 0.288 um wide on a 2.7 um pitch, joined to the
-macros' M5 straps below and to the core grid's M7 above. Over the logic the
-grid stays as released, and so do the bumps and their feed points. The
-flow's estimate gives the 1.2 GHz grade 2.12% on VDD and 2.26% on VSS at
-its full-rate power, against 2.47% and 2.82% with the released grid (the
-estimate reads 0.04% below sign-off on VDD and 0.33% above it on VSS). The
-1.0667 GHz ECO level takes the same grid, because its full-rate drop of
-2.275% leaves under 6% of margin. The compact and low-power levels keep
-their own grid (section 13.5).
+macros' M5 straps below and to the core grid's M7 above, and their core
+grid takes the M5 pairs every 2.7 um of the compact outline (section 13.5).
+The bumps and their feed points stay as released.
+
+The first layout of the 1.0667 GHz ECO level (run r27) had the M6 straps
+alone and read 2.446% on VDD at its full-rate power of 100.74 mW. The worst
+point was a macro clock buffer at the west end of a row just north of lane
+1's odd bank, 2.2 um along the M1 and M2 rails from the nearest M5 pair, the
+same spot as the released level's worst point. In the flow's estimate on
+that layout's placed database, with sign-off's instance power, the M5 pairs
+every 2.7 um moved the worst VDD point onto a macro and lowered the drop
+from 2.52% to 1.97%, and VSS from 2.17% to 2.12%. Without the M6 straps VSS
+read 2.64%.
 
 15.7 Verification
 -----------------

@@ -30,9 +30,12 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 # Straps on M9 sit one pair every 5.4 um, so a 16 um bump pad covers three of
 # its own rail. M8 crosses them on the same pitch, and M7 follows every M9 pair.
 # The M5 pairs that feed the rails follow the outline's pitch
-# (flow/outlines.tcl): 5.4 um released, 2.7 um in the compact outline.
+# (flow/outlines.tcl): 5.4 um released, 2.7 um in the compact outline. The
+# ECO levels, laid out anew in the released outline, take 2.7 um too
+# (M5_PITCH), because a macro clock buffer at the end of a row beside a bank
+# set their drop at the full-rate workload (specification section 15.6).
 source [file join [file dirname [info script]] outlines.tcl]
-set m5_pitch [dict get [outline_settings [env_or OUTLINE released]] m5_pitch]
+set m5_pitch [env_or M5_PITCH [dict get [outline_settings [env_or OUTLINE released]] m5_pitch]]
 #   layer  width   spacing  pitch      offset
 set strap_table [subst {
     M5     0.120   0.072    $m5_pitch  0.300
@@ -72,9 +75,9 @@ add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
-# The ECO levels' full-rate workload draws most of its current through the
-# macros, whose feed from M5 to M7 sets the drop, so their macro grid adds M6
-# straps on twice the core grid's density (specification section 15.6).
+# At the ECO levels' full-rate workload the macros' feed from M5 to M7 sets
+# the drop on VSS, so their macro grid adds M6 straps on twice the core grid's
+# density (specification section 15.6).
 set macro_m6_pitch [env_or MACRO_M6_PITCH 0]
 if {$macro_m6_pitch > 0} {
     add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch $macro_m6_pitch \
