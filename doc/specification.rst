@@ -1842,3 +1842,49 @@ Run                  Case
 The twelve locked runs pass on the patched RTL as they did on ECO 1's. The
 levels are signed off again at their limits, and the frozen checks of the
 ECO levels hold their ports, pins and outline to the released databases.
+
+15.8 Attempts made
+------------------
+
+=======  =================================================  ==================================================
+Run      Change                                             Result at sign-off
+=======  =================================================  ==================================================
+r27      the plan, ECO level at 1.0667 GHz, M6 straps over  drop 2.446% on VDD at a macro clock buffer at a
+         the macros                                         row end beside lane 1's odd bank; all else passed
+r28      core M5 pairs every 2.7 um as well                 SIGNOFF PASS, drop 2.181% (VSS), setup +70.2 ps,
+                                                            hold +3.9 ps
+r29      compact level, its own grid                        SIGNOFF PASS, drop 2.214% (VSS), setup +48.9 ps,
+                                                            hold +3.8 ps
+r30      low-power level, its own grid                      SIGNOFF OPEN: 75.51 mW against the 70 mW goal;
+                                                            all else passed
+r31      ECO level at 1.2 GHz, the grid of r28              FAIL: the locked ``underrun`` run at 0.8333 ns
+                                                            (and coverage, mutants and gatesim with it),
+                                                            drop 2.421% on VSS at lane 3's RAM, slew on 10
+                                                            pins behind a delay cell in the ``scan_mode``
+                                                            cone
+=======  =================================================  ==================================================
+
+The slew of r31 came from a delay cell (HB1xp67) that repair had placed as
+a buffer on a 108 um net in the ``scan_mode`` cone. The ECO round now gives
+such cells on nets over 40 um a BUFx4; in r28's and r29's layouts no such
+net exceeds 18 um, and their final DEFs stay the same byte for byte. No
+sign-off has run on the 1.2 GHz ECO level since; a probe of the electrical
+check is in the run record.
+
+The ``underrun`` run holds six segments of lane 0 to no skipped slot while
+lane 0 starts first and the returns are slow until every lane has its first
+record. With ECO 2 each AHB access takes two core cycles more, so the four
+lane starts lie further apart; at 0.8333 ns lane 0 ran dry for two slots at
+the change to prompt returns. In the simulator at 0.8333 ns the run passes
+with ECO 1's RTL, with ECO 2's sample and TAP repairs alone, and with the
+core half acting one cycle after the toggle instead of two, which needs the
+pin to reach its synchronizer before the toggle reaches its own. The next
+attempt keeps the two cycles of fault 3's bound and takes one cycle out of
+the access elsewhere in the core half, and is then laid out at all four
+levels with ECO 2.
+
+The drop of r31 lies at the east end of the block, far from the nearest VSS
+bumps, and the flow's estimate on r31's placed database with its instance
+power reads at most 3% less for denser M5 or M6 straps over the macros or
+M6 straps every 2.7 um over the core. The bumps stay as released, so the
+feed over M8 and M9 sets it. It stays listed with its figure.

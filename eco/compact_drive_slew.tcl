@@ -87,3 +87,35 @@ foreach inst [eco_control_cells $eco_block {scan_mode scan_en}] {
     incr eco_strengthened
 }
 puts "eco: $eco_strengthened fractional-drive cells strengthened, $eco_kept without a twin kept (cells driven by the scan controls alone)"
+
+# Repair also places delay cells (HB*) as buffers in that cone, and they keep
+# their fractional drive above. At the 1.2 GHz grade's ECO level (run r31)
+# one drove 108 um of wire (half perimeter) to nine loads at 543 ps of slew
+# at SS, and an HB1xp67 over 75 um already read 329 ps in run r24. Each such
+# delay cell whose net spans more than 40 um becomes a BUFx4; the others
+# stay, which in the other levels' layouts of ECO 2 is every one of them (18
+# um at most).
+set eco_span_limit 40.0
+set eco_buffered 0
+set eco_units [$eco_block getDbUnitsPerMicron]
+foreach inst [eco_control_cells $eco_block {scan_mode scan_en}] {
+    set master [[$inst getMaster] getName]
+    if {![string match HB* $master] || [$inst isDoNotTouch]} continue
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [[$output getNet] getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $eco_units}]
+        if {$span <= $eco_span_limit} continue
+        puts [format "eco: %s %s drives a net of %.1f um -> BUFx4_ASAP7_75t_L" [$inst getName] $master $span]
+        replace_cell [$inst getName] BUFx4_ASAP7_75t_L
+        incr eco_buffered
+    }
+}
+puts "eco: $eco_buffered delay cells on nets over $eco_span_limit um buffered (cells driven by the scan controls alone)"
