@@ -370,5 +370,14 @@ L11  passed: r24's ECO round changed nothing; r25's swapped one hold buffer
 L12  passed: leads after the tree 12.6 to 32.4 ps; macro inputs' hold at FF at
      least 11.4 ps (r24 ``gate-timing``)
 L13  done: section 14
-L14  done: section 14.10; the release call's record is still to come
+L14  done: section 14.10; release 1.4's call is run r26
+R1   passed: ``stray_block`` with the acceptance swept from E+1 to E+6 behind
+     0 to 3 blocks passes on ECO 2's RTL in both simulators and fails on the
+     first repair; r28 and r29 sign-off ``bench`` 17 of 17
+R2   passed: ``stray_block``'s draining case, as R1
+R3   passed: r28 and r29 sign-off ``slack`` with the pin's bound to the
+     bridge's synchronizer; ``ahb_reset_write`` in the bench
+R4   done: interface 7, integration notes 6.1, section 15.3
+R5   done: ``constraints/at_speed.sdc`` and section 15.3
+R6   done: section 15.3; ``resets`` passes on ECO 2's RTL
 ===  ==========================================================================

@@ -64,6 +64,11 @@ r26  release       44,116 cells  +57.9     0         +5.4       0         0     
 r26  release       44,605 cells  +30.8     0         +5.3       0         0        7,657            r26_release_1_4.rst
 r26  release       44,116 cells  +45.3     0         +3.6       0         0        7,650            r26_release_1_4.rst
 r26  release       44,384 cells  +72.7     0         +5.1       0         0        7,892            r26_release_1_4.rst
+r27  sign-off      44,696 cells  +33.9     0         +3.9       0         0        7,724            r27_r31_eco2.rst
+r28  sign-off      44,696 cells  +70.2     0         +3.9       0         0        7,754            r27_r31_eco2.rst
+r29  sign-off      44,696 cells  +48.9     0         +3.8       0         0        7,741            r27_r31_eco2.rst
+r30  sign-off      44,885 cells  +33.5     0         +4.2       0         0        7,973            r27_r31_eco2.rst
+r31  sign-off      45,330 cells  +23.7     0         +4.5       0         0        7,791            r27_r31_eco2.rst
 ===  ============  ============  ========  ========  =========  ========  =======  ===============  =======================
 
 Setup and hold of r01 and r02 are the router's own figures after the repair
@@ -131,3 +136,11 @@ layout and one sign-off at a time) from a clean clone of bac7109 over the
 six levels in the order of its rows, on the machine with no swap space.
 Every final DEF equals r21's (the five released levels) or r25's (the
 low-power level), byte for byte.
+
+r27 to r31 are the first layouts of the four shipping levels with ECO 2,
+each signed off once in one working build: r27 and r28 the 1.0667 GHz ECO
+level (r27 failed the drop at a row-end clock buffer, cured by the M5
+pairs every 2.7 um in r28, SIGNOFF PASS), r29 the compact level (SIGNOFF
+PASS), r30 the low-power level (SIGNOFF OPEN on its power goal) and r31 the
+1.2 GHz ECO level (SIGNOFF FAIL on a locked bench run at its period and on
+the drop). Setup and hold are sign-off's, the cell area its placed cells'.
