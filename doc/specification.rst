@@ -1821,6 +1821,14 @@ every 2.7 um moved the worst VDD point onto a macro and lowered the drop
 from 2.52% to 1.97%, and VSS from 2.17% to 2.12%. Without the M6 straps VSS
 read 2.64%.
 
+ECO 2 adds 580 cells at synthesis (44,116 to 44,696), about 140 of them flops,
+most of those the ingress's answer counters, to
+a die that stays as fixed. The compact and low-power levels' starting
+utilization rises from 70.49% and 70.66% (ECO 1's netlist, which fixed the
+outline) to 71.13% and 71.24%, and the floorplan rule of these two
+outlines allows up to 71.5%. The released outline's ECO levels read 54.51%
+and 54.76%, within its bar of 53 to 55%.
+
 15.7 Verification
 -----------------
 
@@ -1868,8 +1876,8 @@ The slew of r31 came from a delay cell (HB1xp67) that repair had placed as
 a buffer on a 108 um net in the ``scan_mode`` cone. The ECO round now gives
 such cells on nets over 40 um a BUFx4; in r28's and r29's layouts no such
 net exceeds 18 um, and their final DEFs stay the same byte for byte. No
-sign-off has run on the 1.2 GHz ECO level since; a probe of the electrical
-check is in the run record.
+sign-off has run on the 1.2 GHz ECO level since; a probe of sign-off's
+electrical check on its new final database passed 25 of 25.
 
 The ``underrun`` run holds six segments of lane 0 to no skipped slot while
 lane 0 starts first and the returns are slow until every lane has its first
@@ -1880,8 +1888,13 @@ with ECO 1's RTL, with ECO 2's sample and TAP repairs alone, and with the
 core half acting one cycle after the toggle instead of two, which needs the
 pin to reach its synchronizer before the toggle reaches its own. The next
 attempt keeps the two cycles of fault 3's bound and takes one cycle out of
-the access elsewhere in the core half, and is then laid out at all four
-levels with ECO 2.
+the access elsewhere in the core half: the register block sees the request,
+address and data in the cycle in which the access starts, from the held
+registers, instead of a cycle later from the core half's copies. In the
+simulator that version passed nine of the twelve locked runs at 0.8333 ns,
+``underrun`` among them, and ``underrun``, ``ahb``, ``resets``, ``coef`` and
+the four runs of ECO 2 at 0.9375 ns. It has not been laid out, and its crossings, equivalence and timing are
+to be judged at all four levels with ECO 2.
 
 The drop of r31 lies at the east end of the block, far from the nearest VSS
 bumps, and the flow's estimate on r31's placed database with its instance

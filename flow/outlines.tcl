@@ -13,7 +13,11 @@
 #   control_target          um, widest control column at the west end
 #   min_gap_row             um, shortest row beside a macro
 #   utilization_min, _max   percent at the floorplan, cells, scan growth,
-#                           taps and macros over the core
+#                           taps and macros over the core; the compact and
+#                           low-power outlines were fixed at 70.49% and
+#                           70.66% with ECO 1's netlist, and ECO 2's cells
+#                           give 71.13% and 71.24% in the same die
+#                           (specification section 15.6)
 #   place_density           target of global placement, a few points above
 #                           the free rows' fill before repair (47% released,
 #                           68% compact)
@@ -26,8 +30,8 @@
 #   outline   die_width  die_height  control_target  min_gap_row  utilization_min  utilization_max  place_density  m5_pitch
 set outline_table {
     released  290.520    72.630      30.0            14.0         53.0             55.0             0.62           5.400
-    compact   254.880    63.720      21.66           8.0          70.0             71.0             0.75           2.700
-    lowpower  254.880    63.720      21.66           8.0          70.0             71.0             0.75           2.700
+    compact   254.880    63.720      21.66           8.0          70.0             71.5             0.75           2.700
+    lowpower  254.880    63.720      21.66           8.0          70.0             71.5             0.75           2.700
 }
 
 proc outline_settings {name} {

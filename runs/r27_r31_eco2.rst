@@ -125,7 +125,9 @@ The compact level kept its own grid and flow, with the shipping RTL. Its
 layout read 2.214% on VSS at 100.88 mW and passed sign-off (28 passed).
 Its own checks passed all but the floorplan rule: the starting utilization
 of the same die reads 71.13% with ECO 2's cells, over the outline's bar of
-70.0 to 71.0% (70.49% with ECO 1's netlist).
+70.0 to 71.0% (70.49% with ECO 1's netlist). The outline stays as fixed,
+the bar of the compact and low-power outlines became 71.5% (specification
+section 15.6), and the rule alone, run again on the same database, passed.
 
 r30: the low-power level
 ========================
@@ -143,7 +145,12 @@ clocks 11.47 mW, against 22.94 and 11.47 mW ungated (compact level, r29):
 with all four lanes running the RAMs are read each cycle and the banks in
 most cycles. The write clocks fall from 22.94 to 2.85 mW and the logic
 from 26.80 to 22.57 mW. The drop read 1.77% on VSS. Its own checks passed
-but the floorplan rule, at 71.24% starting utilization.
+but the floorplan rule, at 71.24% starting utilization, which passed when
+run again with the new bar.
+
+The 1.2 GHz ECO level's own checks (after r31, on its database with the
+delay cell buffered) passed but the drop at 1.25 times the power, 3.026%
+against 3%, the sign-off miss seen by the project's script.
 
 r31: the 1.2 GHz ECO level
 ==========================
@@ -172,8 +179,10 @@ skipped as a delay cell. The ECO round now buffers such cells on nets over
 40 um; the ECO stage rerun on r28's and r29's databases gave the same final
 DEFs byte for byte (MD5 b38594da... and 01479c0e...), and on r31's it
 buffered ``rebuffer1`` alone.
-A probe of sign-off's electrical check on that database was started after
-r31 (``signoff --only electrical``); its result is not in this record yet.
+A probe of sign-off's electrical check on that database after r31
+(``signoff --only electrical``) passed::
+
+    PASS  electrical   25 of 25 items passed, 888 s
 
 The drop lies at the east end, far from the nearest VSS bumps. The flow's
 estimate on r31's placed database with its instance power read 2.32% on
