@@ -191,6 +191,15 @@ over the macros, 2.30% with M6 straps every 1.35 um over them, and 2.26%
 with M6 every 2.7 um over the whole core. The miss stays listed with its
 figure.
 
+r32 and r33: the released levels again
+======================================
+
+The released levels were rebuilt in the same build folder and signed off
+once more under the limits that read the full-rate window. ``delphinium_cdr``
+(r32) gave SIGNOFF PASS with 28 checks passed: setup +57.9 ps, hold +5.5 ps
+at FF, 100.57 mW and 2.275% of drop on VDD, the figures of the power and
+drop probe. R33_TEXT
+
 Figures
 =======
 

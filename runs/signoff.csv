@@ -1,6 +1,8 @@
 name,figure,value
 delphinium_cdr,bench_bist_cycles,3945
 delphinium_cdr,bench_cycles,21332
+delphinium_cdr,bench_full_rate_from_ns,17810.3
+delphinium_cdr,bench_full_rate_to_ns,19659.1
 delphinium_cdr,bench_lock_rms_error,5.299
 delphinium_cdr,bench_settled_fraction,0.885649
 delphinium_cdr,bench_symbols_per_lane_cycle,1
@@ -13,7 +15,7 @@ delphinium_cdr,hold_slack_ns,0.005457
 delphinium_cdr,max_delays_ns,23.4375
 delphinium_cdr,multicycles,3
 delphinium_cdr,period_ns,0.9375
-delphinium_cdr,power_mw,85.4153
+delphinium_cdr,power_mw,100.568
 delphinium_cdr,setup_slack_ns,0.057854
 delphinium_cdr,synth_cells,44234
 delphinium_cdr,timed_endpoints,94416
