@@ -70,6 +70,7 @@ r29  sign-off      44,696 cells  +48.9     0         +3.8       0         0     
 r30  sign-off      44,885 cells  +33.5     0         +4.2       0         0        7,973            r27_r31_eco2.rst
 r31  sign-off      45,330 cells  +23.7     0         +4.5       0         0        7,791            r27_r31_eco2.rst
 r32  sign-off      44,234 cells  +57.9     0         +5.5       0         0        7,651            r27_r31_eco2.rst
+r33  sign-off      44,654 cells  +30.6     0         +5.1       0         0        7,653            r27_r31_eco2.rst
 ===  ============  ============  ========  ========  =========  ========  =======  ===============  =======================
 
 Setup and hold of r01 and r02 are the router's own figures after the repair
@@ -146,5 +147,5 @@ PASS), r30 the low-power level (SIGNOFF OPEN on its power goal) and r31 the
 1.2 GHz ECO level (SIGNOFF FAIL on a locked bench run at its period and on
 the drop). r32 is the released level ``delphinium_cdr`` rebuilt and signed
 off again under the limits that read the full-rate window (SIGNOFF PASS),
-and r33 the released 1.2 GHz grade. Setup and hold are sign-off's, the cell
+and r33 the released 1.2 GHz grade (SIGNOFF OPEN on its drop). Setup and hold are sign-off's, the cell
 area its placed cells'.

@@ -198,7 +198,10 @@ The released levels were rebuilt in the same build folder and signed off
 once more under the limits that read the full-rate window. ``delphinium_cdr``
 (r32) gave SIGNOFF PASS with 28 checks passed: setup +57.9 ps, hold +5.5 ps
 at FF, 100.57 mW and 2.275% of drop on VDD, the figures of the power and
-drop probe. R33_TEXT
+drop probe. ``delphinium_cdr_1200`` (r33) gave SIGNOFF OPEN with 27
+checks passed and the drop open on the pending list (2.511% on VDD, 2.487%
+on VSS at 112.90 mW); setup +30.6 ps and hold +5.1 ps at FF, as in r18.
+Both final DEFs kept their MD5 through the rebuild.
 
 Figures
 =======

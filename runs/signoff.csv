@@ -22,6 +22,8 @@ delphinium_cdr,timed_endpoints,94416
 delphinium_cdr,wire_length_um,411986
 delphinium_cdr_1200,bench_bist_cycles,3933
 delphinium_cdr_1200,bench_cycles,23713
+delphinium_cdr_1200,bench_full_rate_from_ns,17782.1
+delphinium_cdr_1200,bench_full_rate_to_ns,19420.1
 delphinium_cdr_1200,bench_lock_rms_error,5.299
 delphinium_cdr_1200,bench_settled_fraction,0.886896
 delphinium_cdr_1200,bench_symbols_per_lane_cycle,1
@@ -34,7 +36,7 @@ delphinium_cdr_1200,hold_slack_ns,0.005134
 delphinium_cdr_1200,max_delays_ns,23.3333
 delphinium_cdr_1200,multicycles,3
 delphinium_cdr_1200,period_ns,0.8333
-delphinium_cdr_1200,power_mw,95.5574
+delphinium_cdr_1200,power_mw,112.897
 delphinium_cdr_1200,setup_slack_ns,0.030581
 delphinium_cdr_1200,synth_cells,44654
 delphinium_cdr_1200,timed_endpoints,94408
