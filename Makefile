@@ -134,8 +134,8 @@ include tools/tools.mk
 # A missing input stops make, since it has no rule.
 define stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(filter-out FORCE,$(1)); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.new.$$$$; { printf '%s\n' '$(strip $(2))'; sha256sum $(filter-out FORCE,$(1)); } > $$new; \
+	    if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 .PHONY: FORCE
