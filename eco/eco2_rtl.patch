@@ -9,7 +9,7 @@ diff -ru a/rtl/cdr_ahb_bridge.v b/rtl/cdr_ahb_bridge.v
      output wire        csr_req,
      output wire        csr_write,
      output wire [15:0] csr_addr,
-@@ -113,7 +114,9 @@
+@@ -113,10 +114,11 @@
  
  wire        ahb_alive_core;
  wire        request_core;
@@ -19,8 +19,11 @@ diff -ru a/rtl/cdr_ahb_bridge.v b/rtl/cdr_ahb_bridge.v
 +reg  [4:0]  hold_line;
  reg         busy;
  reg         owned;
- reg         csr_req_q;
-@@ -135,21 +138,46 @@
+-reg         csr_req_q;
+ reg         csr_write_q;
+ reg  [15:0] csr_addr_q;
+ reg  [31:0] csr_wdata_q;
+@@ -135,21 +137,46 @@
      .q   (request_core)
  );
  
@@ -72,7 +75,7 @@ diff -ru a/rtl/cdr_ahb_bridge.v b/rtl/cdr_ahb_bridge.v
  
  always @(posedge clk) begin
      if (hold) begin
-@@ -163,7 +191,7 @@
+@@ -163,7 +190,7 @@
  // Register access
  // ----------------------------------------------------------------------------
  
@@ -81,7 +84,7 @@ diff -ru a/rtl/cdr_ahb_bridge.v b/rtl/cdr_ahb_bridge.v
  
  // An access still open in the register block when the hold began is let
  // finish there, but its answer is dropped.
-@@ -181,7 +209,7 @@
+@@ -181,34 +208,31 @@
  // replayed or invented, and an answer sent meanwhile reads as an error.
  always @(posedge clk) begin
      if (hold) begin
@@ -90,6 +93,44 @@ diff -ru a/rtl/cdr_ahb_bridge.v b/rtl/cdr_ahb_bridge.v
          owned        <= 1'b0;
          result_rdata <= 32'd0;
          result_error <= 1'b1;
+-        csr_req_q    <= 1'b0;
+         csr_write_q  <= 1'b0;
+         csr_addr_q   <= 16'd0;
+         csr_wdata_q  <= 32'd0;
+     end else if (start_event) begin
+         owned       <= 1'b1;
+-        csr_req_q   <= 1'b1;
+         csr_write_q <= held_write;
+         csr_addr_q  <= held_addr;
+         csr_wdata_q <= held_wdata;
+-    end else begin
+-        csr_req_q <= 1'b0;
+-        if (csr_ack & owned) begin
+-            ack_toggle   <= ~ack_toggle;
+-            owned        <= 1'b0;
+-            result_rdata <= csr_rdata;
+-            result_error <= csr_error;
+-        end
++    end else if (csr_ack & owned) begin
++        ack_toggle   <= ~ack_toggle;
++        owned        <= 1'b0;
++        result_rdata <= csr_rdata;
++        result_error <= csr_error;
+     end
+ end
+ 
+-assign csr_req   = csr_req_q;
+-assign csr_write = csr_write_q;
+-assign csr_addr  = csr_addr_q;
+-assign csr_wdata = csr_wdata_q;
++// The register block sees the access in the cycle that starts it, straight
++// from the held access, and from the core's copy while it is open.
++assign csr_req   = start_event;
++assign csr_write = start_event ? held_write : csr_write_q;
++assign csr_addr  = start_event ? held_addr  : csr_addr_q;
++assign csr_wdata = start_event ? held_wdata : csr_wdata_q;
+ 
+ endmodule
 diff -ru a/rtl/cdr_lane.v b/rtl/cdr_lane.v
 --- a/rtl/cdr_lane.v
 +++ b/rtl/cdr_lane.v
