@@ -28,9 +28,15 @@ ECO_RTL_eco1 := eco1 eco2
 eco_suffix    = $(if $(ECO),_$(ECO))
 
 # The ECO levels' grid takes the core M5 pairs and adds M6 straps over the
-# macros on these pitches, in um (specification section 15.6).
-ECO_M5_PITCH       := 2.7
-ECO_MACRO_M6_PITCH := 2.7
+# macros on these pitches, in um. The 1.2 GHz grade's level also doubles the
+# core M6 straps and takes its macro straps twice as dense again, since its
+# feed from the bumps to the east macros set its drop (specification
+# section 15.6).
+ECO_M5_PITCH            := 2.7
+ECO_M6_PITCH            := 5.4
+ECO_MACRO_M6_PITCH      := 2.7
+ECO_M6_PITCH_1200       := 2.7
+ECO_MACRO_M6_PITCH_1200 := 1.35
 
 ifneq ($(filter-out $(ECOS),$(ECO)),)
 $(error ECO=$(ECO) is not one of $(ECOS))
@@ -214,7 +220,8 @@ LAYOUT_HOOKS_floorplan := $(wildcard flow/scan_swap.tcl) flow/outlines.tcl
 LAYOUT_ENV_floorplan   := $(if $(OUTLINE),OUTLINE=$(OUTLINE))
 LAYOUT_HOOKS_pdn       := flow/outlines.tcl
 LAYOUT_ENV_pdn         := $(if $(OUTLINE),OUTLINE=$(OUTLINE)) \
-                          $(if $(ECO),M5_PITCH=$(ECO_M5_PITCH) MACRO_M6_PITCH=$(ECO_MACRO_M6_PITCH))
+                          $(if $(ECO),M5_PITCH=$(ECO_M5_PITCH) M6_PITCH=$(or $(ECO_M6_PITCH_$(GRADE)),$(ECO_M6_PITCH)) \
+                            MACRO_M6_PITCH=$(or $(ECO_MACRO_M6_PITCH_$(GRADE)),$(ECO_MACRO_M6_PITCH)))
 LAYOUT_HOOKS_place     := $(wildcard flow/scan_stitch.tcl) flow/outlines.tcl
 LAYOUT_ENV_place       := $(if $(OUTLINE),OUTLINE=$(OUTLINE))
 

@@ -33,13 +33,16 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 # (flow/outlines.tcl): 5.4 um released, 2.7 um in the compact outline. The
 # ECO levels, laid out anew in the released outline, take 2.7 um too
 # (M5_PITCH), because a macro clock buffer at the end of a row beside a bank
-# set their drop at the full-rate workload (specification section 15.6).
+# set their drop at the full-rate workload, and the 1.2 GHz grade's takes M6
+# pairs every 2.7 um (M6_PITCH) for its feed to the east macros
+# (specification section 15.6).
 source [file join [file dirname [info script]] outlines.tcl]
 set m5_pitch [env_or M5_PITCH [dict get [outline_settings [env_or OUTLINE released]] m5_pitch]]
+set m6_pitch [env_or M6_PITCH 5.400]
 #   layer  width   spacing  pitch      offset
 set strap_table [subst {
     M5     0.120   0.072    $m5_pitch  0.300
-    M6     0.288   0.096    5.400      0.513
+    M6     0.288   0.096    $m6_pitch  0.513
     M7     0.544   2.156    5.400      1.000
     M8     1.600   1.100    5.400      2.000
     M9     1.600   1.100    5.400      1.000
