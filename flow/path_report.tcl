@@ -114,7 +114,14 @@ proc path_shares {end side} {
     } else {
         set pins [[$end path] pins]
         set clock_pin [lindex $pins [expr {[lsearch -exact $pins $start_pin] + 1}]]
-        lassign [launch_latency $clock_pin $start_arrival [$end startpoint_clock] $side] launch_at edge_time
+        # A bound that ignores clock latency launches at the ideal edge, ahead
+        # of every propagated arrival at the clock pin.
+        if {[catch {launch_latency $clock_pin $start_arrival [$end startpoint_clock] $side} found]} {
+            if {![$end is_path_delay]} { error $found }
+            set edge [time_ps [lindex [[$end startpoint_clock] waveform] 0]]
+            set found [list $edge $edge]
+        }
+        lassign $found launch_at edge_time
         set launch [expr {$launch_at - $edge_time}]
         set instance [[ord::get_db_block] findInst [get_full_name [get_property $start_pin instance]]]
         if {$instance ne "NULL" && [[$instance getMaster] isBlock]} {
