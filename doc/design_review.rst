@@ -231,7 +231,17 @@ answers a request; R1 and R2 showed that a request waiting at the port can
 be accepted while the stray block is still in the input buffer or the lane
 FIFO, and the repair was redone to decide at the port. The first repair of
 fault 3 acted one core cycle after the request toggle, on an unbounded pin
-path; R3 led to the bound and the second cycle.
+path; R3 led to the bound and the second cycle. The later change that gives
+the register block the access in its start cycle (section 15.3, after run
+r31) was reviewed the same way after its layouts, with a directed bench of the bridge, the
+AHB slave and the register block under random accesses and about 420 core
+and AHB resets a seed over 8 seeds, at both core periods. Its findings are
+R7 and R8, and the cases it worked without a failure included the held
+access's stability from the toggle to a period past the start, a hold or a
+reset in the start cycle, an acknowledge while a start waits, and the
+one-period bound with no hold check. That bench ran in an open simulator
+outside the repository and is not kept, so the locked runs and ECO 2's
+four runs stay the covers that CI and sign-off repeat.
 
 ===  ===================================================  ========  ==================================================  ==========================================
 No.  Failing case                                         Severity  Fix                                                 Cover
@@ -253,6 +263,12 @@ R5   The SDC comment still described a synchronized       low       Comment and 
      check that the constraints do not make
 R6   The hold's start was understated                     low       4 AHB plus 4 core cycles given (13.3 ns at 1.2      ``resets``
                                                                     GHz), within the 22.5 ns minimum
+R7   The hold's start of R6 left out the wires that the   low       5 AHB plus 5 core cycles given (16.7 ns at 1.2      reading of the constraints, ``resets``
+     constraints allow from the pin and from                        GHz), still within the 22.5 ns minimum
+     ``ahb_alive`` to their synchronizers
+R8   The core half's copies of the access have no         low       None needed: they keep no function, and the         the review's bench with the copies held
+     effect, since the register block reads the access              select keeps the held access out of the decode      at 0 (no error in 2,500 accesses); the
+     only in its start cycle                                        outside the start cycle                             bench is not kept in the repository
 ===  ===================================================  ========  ==================================================  ==========================================
 
 2. Status of the covers

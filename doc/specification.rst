@@ -1747,13 +1747,20 @@ one core edge after the toggle's synchronizer samples the toggle, and a
 first stage that resolves late loses one more edge. The core half acts on a
 toggle two cycles after its synchronizer shows it, and only while the pin's
 synchronizer shows the pin high. An access dropped this way is neither
-executed nor answered. The hold of the core half begins at most 4
-``ahb_hclk`` plus 4 ``core_clk`` cycles after the pin falls (13.3 ns at the
-1.2 GHz grade), within the 22.5 ns minimum of section 5.2, and while held
+executed nor answered. The hold of the core half begins at most 5
+``ahb_hclk`` plus 5 ``core_clk`` cycles after the pin falls (16.7 ns at the
+1.2 GHz grade), the wires that the constraints allow from the pin to the AHB
+half's synchronizer and from ``ahb_alive`` to the core half's included,
+within the 22.5 ns minimum of section 5.2, and while held
 the acknowledge follows the delayed request, so the dropped toggle is taken
 as acknowledged. The hold lasts five core cycles past both resets, so that
-the synchronizer and the delay after it have refilled. Every AHB access
-takes two core cycles more than released.
+the synchronizer and the delay after it have refilled. The register block
+sees the request, address and data in the cycle in which the access starts,
+from the held registers of the AHB half, and from the core half's copies
+while the access stays open, although it reads them only in the start
+cycle. The released bridge handed them over a cycle
+later from those copies, so every AHB access takes one core cycle more than
+released.
 
 Fault 4. The core takes the mask in its idle state while its synchronized
 request is high, which can be up to three core cycles after the request
@@ -1775,7 +1782,10 @@ asynchronous clear of the TAP, whose reason is that of fault 2. The
 constraints bound the pin's path to the bridge's synchronizer to one core
 period, where the bridge has it. ``ahb_hresetn`` keeps its bound of one AHB
 period to the AHB half's synchronizer and ``jtag_trst_n`` its bound of one
-TCK period.
+TCK period. The held access now reaches the register block's flops through
+its decode in the start cycle. It stays a qualified crossing, since the
+start event that selects it follows from the request's synchronizer, and
+the bound of one core period from ``ahb_hclk`` to ``core_clk`` times it.
 
 15.5 Static drop at the full-rate workload
 ------------------------------------------
@@ -1821,13 +1831,28 @@ every 2.7 um moved the worst VDD point onto a macro and lowered the drop
 from 2.52% to 1.97%, and VSS from 2.17% to 2.12%. Without the M6 straps VSS
 read 2.64%.
 
-ECO 2 adds 580 cells at synthesis (44,116 to 44,696), about 140 of them flops,
-most of those the ingress's answer counters, to
-a die that stays as fixed. The compact and low-power levels' starting
-utilization rises from 70.49% and 70.66% (ECO 1's netlist, which fixed the
-outline) to 71.13% and 71.24%, and the floorplan rule of these two
-outlines allows up to 71.5%. The released outline's ECO levels read 54.51%
-and 54.76%, within its bar of 53 to 55%.
+The 1.2 GHz grade's ECO level draws 113 mW at full rate, and its first
+layout with that grid (run r31) read 2.421% on VSS at lane 3's
+coefficient RAM at the east end of the block, the corner farthest from a
+VSS bump. Its core grid therefore also takes the M6 pairs every 2.7 um, and
+its macro grid M6 straps every 1.35 um. In the flow's estimate on r31's
+placed database with sign-off's instance power, VSS read 2.32% with r31's
+grid, 2.20% with the core M6 pairs alone and 1.94% with both, against
+2.29% and 2.30% for denser M5 or M6 straps over the macros alone. The M6
+pairs take about a quarter of M6's tracks. The first global routes of that
+layout overflowed on 42,558 tracks, against 23,903 at the 1.0667 GHz ECO
+level, and converged with none left, and detailed routing ended with no
+violation. Sign-off read 2.244% on VSS and 2.039% on VDD (run r34).
+
+ECO 2 adds 758 cells at synthesis (44,116 to 44,874), about 140 of them
+flops, most of those the ingress's answer counters, to a die that stays as
+fixed. The
+compact and low-power levels' starting utilization rises from 70.49% and
+70.66% (ECO 1's netlist, which fixed the outline) to 71.26% and 71.48%, and
+the floorplan rule of these two outlines allows up to 71.5%. The released
+outline's ECO levels read 54.66% and 54.81%, within its bar of 53 to 55%.
+The first version of ECO 2, without the start-cycle handover of section
+15.3, added 580 cells and read 71.13% and 71.24%.
 
 15.7 Verification
 -----------------
@@ -1870,6 +1895,17 @@ r31      ECO level at 1.2 GHz, the grid of r28              FAIL: the locked ``u
                                                             drop 2.421% on VSS at lane 3's RAM, slew on 10
                                                             pins behind a delay cell in the ``scan_mode``
                                                             cone
+r34      the register block fed in the start cycle; at      every check passed (drop 2.244% on VSS, setup
+         1.2 GHz, core M6 pairs every 2.7 um and macro M6   +31.1 ps, hold +5.8 ps); FAIL only on the
+         straps every 1.35 um                               pending row of the drop, which no longer failed
+r35      the same RTL at the 1.0667 GHz ECO level           SIGNOFF PASS, drop 2.162% (VSS), setup +71.6 ps,
+                                                            hold +4.7 ps
+r36      the same RTL at the compact level                  SIGNOFF PASS, drop 2.213% (VSS), setup +11.2 ps,
+                                                            hold +3.9 ps
+r37      the same RTL at the low-power level                SIGNOFF OPEN: 75.60 mW against the 70 mW goal;
+                                                            all else passed
+r38      r34's layout, the pending row taken out            SIGNOFF PASS, drop 2.244% (VSS), setup +31.1 ps,
+                                                            hold +5.8 ps
 =======  =================================================  ==================================================
 
 The slew of r31 came from a delay cell (HB1xp67) that repair had placed as
@@ -1881,23 +1917,33 @@ electrical check on its new final database passed 25 of 25.
 
 The ``underrun`` run holds six segments of lane 0 to no skipped slot while
 lane 0 starts first and the returns are slow until every lane has its first
-record. With ECO 2 each AHB access takes two core cycles more, so the four
-lane starts lie further apart; at 0.8333 ns lane 0 ran dry for two slots at
-the change to prompt returns. In the simulator at 0.8333 ns the run passes
-with ECO 1's RTL, with ECO 2's sample and TAP repairs alone, and with the
-core half acting one cycle after the toggle instead of two, which needs the
-pin to reach its synchronizer before the toggle reaches its own. The next
-attempt keeps the two cycles of fault 3's bound and takes one cycle out of
-the access elsewhere in the core half: the register block sees the request,
-address and data in the cycle in which the access starts, from the held
-registers, instead of a cycle later from the core half's copies. In the
-simulator that version passed nine of the twelve locked runs at 0.8333 ns,
-``underrun`` among them, and ``underrun``, ``ahb``, ``resets``, ``coef`` and
-the four runs of ECO 2 at 0.9375 ns. It has not been laid out, and its crossings, equivalence and timing are
-to be judged at all four levels with ECO 2.
+record. With the first version of ECO 2 each AHB access took two core
+cycles more than released, so the four lane starts lay further apart, and
+at 0.8333 ns lane 0 ran dry for two slots at the change to prompt returns
+(r31). In the simulator at 0.8333 ns the run passed with ECO 1's RTL, with
+ECO 2's sample and TAP repairs alone, and with the core half acting one
+cycle after the toggle instead of two, which would need the pin to reach
+its synchronizer before the toggle reaches its own. The repair therefore
+keeps the two cycles of fault 3's bound and takes one cycle out of the
+access elsewhere: the register block sees the access in the cycle in which
+it starts (section 15.3). With it the run passes at 0.8333 ns in sign-off's
+bench, as do coverage, mutants and the netlist runs (r34), and the
+crossings check accepts the held access as qualified at all four levels.
+Under the bound of one core period from ``ahb_hclk`` to ``core_clk``, the
+worst path from the held address into the register block read +35.6 ps at
+SS on r34's layout with sign-off's parasitics. The change costs at-speed
+test: the register block's 950 flops now capture through the held access,
+so the capture check masks them in its at-speed pulses on ``core_clk``
+(1,013 masked there in r35, against 63 in r28). Every flop is still
+compared at the shift clock.
 
-The drop of r31 lies at the east end of the block, far from the nearest VSS
-bumps, and the flow's estimate on r31's placed database with its instance
-power reads at most 3% less for denser M5 or M6 straps over the macros or
-M6 straps every 2.7 um over the core. The bumps stay as released, so the
-feed over M8 and M9 sets it. It stays listed with its figure.
+The drop of r31 lay at the east end of the block, far from the nearest VSS
+bumps. The grid of the 1.2 GHz ECO level in section 15.6 lowered it to
+2.244% on VSS (r34), with the bumps as released.
+
+The compact level's setup margin fell from +48.9 ps (r29) to +11.2 ps
+(r36). Its worst paths run from the sample port's segment inputs, under
+their port budget, to the ingress's answer counts of fault 1. The flow and
+its repair margins are those of r29, and the netlist differs from r29's by
+the bridge change alone. The paths were not compared cell by cell between
+the two layouts.
