@@ -15,7 +15,7 @@ from above. The ASIC carries four copies, one per input channel. At
 the repairs of ECO 1 and ECO 2 (specification, sections 12 and 15) laid out
 anew from synthesis in the released outline, with the released pins and
 bumps. Sections 1 to 8 describe that level, and their figures come from its
-layout, run r28, unless a table or a sentence names another run. The
+layout, run r35, unless a table or a sentence names another run. The
 tables taken from the layout are written by ``make integration-tables``
 into ``doc/integration_tables.rst``. The BIST status and TAP stream
 tables of sections 8.3 and 8.4 are written by ``make test-notes`` into
@@ -27,7 +27,7 @@ captions name.
 
 ``make views ECO=eco1`` writes the hand-off views of the level's final
 database ``7_eco``, which sign-off judges, into ``build/flow_eco1/handoff``.
-These views have not yet been written from the layout of run r28.
+These views have not yet been written from the layout of run r35.
 
 ====================================  ===============================================
 View                                  Content
@@ -95,8 +95,8 @@ north to south (MX or R180) would put VSS bumps over VDD straps.
 Sign-off read the power of the full-rate four-lane workload, the
 testbench's ``workload`` run, in mode func at TT with parasitics that it
 extracted. Power and drop are judged over the run's full-rate window, in
-which all four lanes run, from 20,507 to 22,349 ns (1,842 ns). Activity from
-that window was annotated on all 215,108 pins that power was read at.
+which all four lanes run, from 18,519 to 20,362 ns (1,842 ns). Activity from
+that window was annotated on all 214,421 pins that power was read at.
 Earlier runs read the mean over the whole run, in which each lane runs
 only part of the time, so their figures are lower and are not comparable
 with these.
@@ -105,7 +105,7 @@ The twelve macros are the kit's abstracts, with typical-only Liberty views.
 Their power was read from those views' internal and leakage power, and the
 limits (``[power] macro_mw``) add the requirement's 1.2 mW for each macro on
 top, so both counts stand in the total. The macro figures are estimates. The
-split below is taken from sign-off's ``report.json`` of run r28 and its
+split below is taken from sign-off's ``report.json`` of run r35 and its
 table of instance power, in which the macros are taken by their cells
 (``fakeregfile_128x64``, ``fakeram7_128x64``). The standard cells are split
 as the report splits them.
@@ -113,16 +113,16 @@ as the report splits them.
 ========================================================  ==========  =======
 Part                                                      Power (mW)  Share
 ========================================================  ==========  =======
-Standard cells: clock tree and clock gates                5.23
-Standard cells: sequential                                15.26
-Standard cells: combinational                             6.26
-Standard cells, total                                     26.75       26.5%
+Standard cells: clock tree and clock gates                5.30
+Standard cells: sequential                                15.27
+Standard cells: combinational                             6.10
+Standard cells, total                                     26.67       26.5%
 Macros: Liberty internal power, 8 register files          45.89
 Macros: Liberty internal power, 4 coefficient RAMs        11.47
-Macros: Liberty leakage and pin switching                 2.34
+Macros: Liberty leakage and pin switching                 2.36
 Macros: 1.2 mW each from the limits                       14.40
-Macros, total                                             74.10       73.5%
-Block                                                     100.85      100%
+Macros, total                                             74.13       73.5%
+Block                                                     100.80      100%
 ========================================================  ==========  =======
 
 The macros' internal power is that of their clock pins, which toggle in
@@ -134,24 +134,26 @@ times the planned current.
 The limit is 3% per rail at 1.25 times the workload's power, which is 2.4%
 at the workload since static drop is linear in current. The analysis fed
 each rail at its 56 points with ideal supplies, and gave the drops below in
-run r28.
+run r35.
 
 =====  ======================  ======================  ======================================
 Rail   Drop at the workload    At 1.25 x, scaled       Worst point (um)
 =====  ======================  ======================  ======================================
 VDD    2.07% (14.5 mV)         2.59%                   lane 0 odd bank (85.12, 49.49)
-VSS    2.18% (15.3 mV)         2.73%                   lane 3 coefficient RAM (280.96, 54.96)
+VSS    2.16% (15.1 mV)         2.70%                   lane 3 coefficient RAM (280.96, 54.96)
 =====  ======================  ======================  ======================================
 
 The drop of the chip's bumps and grid adds to the block's, so the chip's
 share of the supply budget must leave room for these figures.
 
 The 1.2 GHz level, ``delphinium_cdr_1200_eco1``, was laid out anew in the
-same outline with the same pins, bumps and grid (run r31). Over its
-full-rate window (19,208 to 20,838 ns, with ``core_clk`` at 0.8333 ns)
-sign-off read 113.41 mW and 2.34% of drop on VDD and 2.42% on VSS, at the
-same worst points as above. VSS is over the 2.4% bar, and the level is not
-signed off (section 9.4).
+same outline with the same pins and bumps (run r34). Its grid adds M6 pairs
+every 2.7 um over the core, and its M6 straps over the macros stand every
+1.35 um in place of 2.7 um (specification, section 15.6). Over its
+full-rate window (17,810 to 19,448 ns, with ``core_clk`` at 0.8333 ns)
+sign-off read 113.45 mW and 2.04% of drop on VDD and 2.24% on VSS, at the
+same worst points as above. At 1.25 times that power these are 2.55% and
+2.81%, within the limit. Section 9.4 gives the level's verdict.
 
 4. Pins
 =======
@@ -187,10 +189,10 @@ their inputs.
    :start-after: .. latency begin
    :end-before: .. latency end
 
-In run r28 sign-off's mean register arrival, with the parasitics that it
-extracted, read 0.6 to 2.0 ps earlier than the table's mean for
-``core_clk`` and 0.6 to 0.9 ps later for ``ahb_hclk`` and ``jtag_tck``, at
-each of the three corners.
+In run r35 sign-off's mean register arrival, with the parasitics that it
+extracted, read up to 1.6 ps earlier than the table's mean for
+``core_clk`` (the same at FF), 0.6 to 1.1 ps later for ``ahb_hclk`` and
+1.0 to 1.8 ps later for ``jtag_tck``, at each of the three corners.
 
 5.2 Modes
 ---------
@@ -248,16 +250,16 @@ synchronizer, and its wire to that synchronizer is bounded to one core
 period (937.5 ps) as well (specification, section 15.4). ``jtag_tdo`` is
 timed against the falling edge of ``jtag_tck`` (section 6.3).
 
-Sign-off of run r28 timed the ports with these budgets in every mode at SS,
-TT and FF and found no violation. The least hold, 3.9 ps at FF in func, is
-on a sample input (``smp_data[226]``).
+Sign-off of run r35 timed the ports with these budgets in every mode at SS,
+TT and FF and found no violation. The least hold, 4.7 ps at FF in func, is
+on an AHB address input (``ahb_haddr[10]``).
 
 ``make budget-top`` times a top around the block's Liberty models at SS and
 FF with these budgets, and reads the same ports back on the hand-off
-netlist and parasitics. It has not been run on the layouts of ECO 2 (runs
-r28 to r31), whose views have not been written. On the released levels'
-netlists, in run r16, every interface met its budget in every mode at both
-corners. The tightest were the sample
+netlist and parasitics. It has not been run on the layouts with ECO 2
+(runs r27 to r31 and r34 to r37), whose views have not been written. On
+the released levels' netlists, in run r16, every interface met its budget
+in every mode at both corners. The tightest were the sample
 inputs, with 82.1 ps of setup at SS and 6.7 ps of hold at FF (30.6 ps and
 6.6 ps in the 1.2 GHz grade). The models
 are written without case analysis, so they show ``core_rst_n`` (func and
@@ -308,7 +310,7 @@ Signal routing              M2 to M7 inside the block (clock nets M4 to M7); M1 
 Supply                      M8 and M9 only; the M9 straps are the supply pins
 Abstract                    obstructs M1 to M9 over the whole outline, as
                             ``make views`` wrote it from run r10 (not yet written
-                            from run r28), so the chip routes nothing across the
+                            from run r35), so the chip routes nothing across the
                             block
 Signal pin access           from outside the outline, on M5 at the north and south
                             edges and on M4 at the west edge
@@ -328,10 +330,12 @@ Macro orientation           R0 or MY, so that the macros' M4 pins stay horizonta
 * Software keeps the loop's step between 1 and 7 samples per symbol, both
   bounds included, and writes lane registers only while the lane is idle.
   It reloads the coefficients after BIST.
-* Every AHB access that reaches the core takes two ``core_clk`` cycles more
-  than in the released levels, because the core half of the bridge waits on
-  its own synchronizer of ``ahb_hresetn`` (specification, section 15.3,
-  fault 3). This lengthens the wait states of its data phase.
+* Every AHB access that reaches the core takes one ``core_clk`` cycle more
+  than in the released levels (specification, section 15.3, fault 3). The
+  core half of the bridge acts two cycles later, because it waits on its
+  own synchronizer of ``ahb_hresetn``, and the register block takes one of
+  them back by seeing the access in the cycle in which it starts. This
+  lengthens the wait states of the data phase.
 
 7. Scan test
 ============
@@ -355,12 +359,13 @@ for half a period after the launching edge. None is needed from a
 falling-edge flop to a rising-edge one, or from a rising-edge flop to a
 falling-edge flop of its own clock.
 
-In run r28 the chains hold 639 or 640 flops, 10,228 in all: 10,039 on
+In run r35 the chains hold 639 or 640 flops, 10,227 in all: 10,038 on
 ``core_clk``, 109 on ``ahb_hclk``, 79 on the rising and 1 on the falling edge
-of ``jtag_tck``. Chains 0, 2 and 5 start with ``ahb_hclk`` flops and have one
-lockup latch each, and chain 1 starts with the ``jtag_tck`` flops. The
-falling-edge flop is ``u_tap.tdo_q`` in chain 1, and the chain passes from it
-to ``core_clk`` without a lockup latch.
+of ``jtag_tck``. Chains 0 to 3 start with ``ahb_hclk`` flops and chains 4
+and 5 with ``jtag_tck`` flops, and each of these six has one lockup latch.
+Chain 6 starts with the other ``jtag_tck`` flops. The falling-edge flop is
+``u_tap.tdo_q`` in chain 6, and the chain passes from it to ``core_clk``
+without a lockup latch.
 
 ``SDFH`` has only a QN output. Each flop takes its scan input and drives the
 next flop's scan input from QN, so the chain inverts at every flop. The
@@ -376,7 +381,7 @@ section per chain. The summary gives the chain, its length in flops, its
 lockup latches, the polarity of ``scan_out`` and the domains in chain order.
 Each section starts with a line such as::
 
-    chain 1 in scan_in[1] out scan_out[1] length 640 cycles 639 polarity +
+    chain 6 in scan_in[6] out scan_out[6] length 639 cycles 638 polarity -
 
 and lists the chain from ``scan_in`` to ``scan_out``, one element a line,
 with the fields below.
@@ -402,8 +407,8 @@ chain polarity  ``+`` if ``scan_out`` gives the bit as applied, ``-`` if it give
 A bit applied at ``scan_in`` for rising edge k of the shift clock appears
 at ``scan_out`` after rising edge k + cycles - 1. The flop at position p
 holds it inverted when p is odd, so a chain of odd length returns it
-inverted at ``scan_out``. In run r28 chains 4 to 15 (639 flops) invert and
-chains 0 to 3 (640 flops) do not. Chain 1 needs one cycle less than its
+inverted at ``scan_out``. In run r35 chains 3 to 15 (639 flops) invert and
+chains 0 to 2 (640 flops) do not. Chain 6 needs one cycle less than its
 length, because its falling-edge flop takes the bit half a period after the
 ``jtag_tck`` flop before it. The pattern generator should take polarity and
 cycles from the file rather than from these rules.
@@ -438,7 +443,7 @@ During shift:
   compared.
 
 A load takes as many shift cycles as the longest chain needs, 640 in run
-r28. The macros are not on the chains. In the ECO 1 levels, which ship from
+r35. The macros are not on the chains. In the ECO 1 levels, which ship from
 release 1.2, no macro is read or written while ``scan_en`` is high, so a load
 and an unload leave every macro word and read data register as it was. In
 the released levels of releases 1.0 to 1.1 the enables are live in
@@ -493,23 +498,27 @@ RTL's next state from the same loaded values, which are deposited into the
 RTL registers by the names of the chain file, with the macros' contents
 copied across at capture. The bench fails any run in which ``scan_en``
 changes in a tester cycle that holds a clock edge. The results below are
-those of run r28, seed 1.
+those of run r35, seed 1.
 
-=====================================  ==========================================
+=====================================  ============================================
 Item                                   Result
-=====================================  ==========================================
-Flops compared at the shift clock      10,227 of 10,228
-Masked at speed, ``core_clk``          63 flops that capture from another domain
+=====================================  ============================================
+Flops compared at the shift clock      10,226 of 10,227
+Masked at speed, ``core_clk``          1,013 flops that capture from another domain
 Masked at speed, ``ahb_hclk``          38
 Masked at speed, ``jtag_tck``          18
 Mismatches                             0, in the four-state and two-state builds
-=====================================  ==========================================
+=====================================  ============================================
 
-``u_tap.mask_q[5]``, the flop before ``u_tap.tdo_q`` in chain 1, cannot
+``u_tap.mask_q[9]``, the flop before ``u_tap.tdo_q`` in chain 6, cannot
 be observed. It takes a new value at the first unload edge, half a period
 before the falling-edge flop samples it, so its captured value is always
 lost. The masked flops were found by tracing the netlist from each flop's D
 pin and from the enables of its clock gates back to flops of another clock.
+Of the 1,013 on ``core_clk``, 950 are flops of the register block, which
+take the AHB half's held access through their decode in the cycle in which
+an access starts (specification, section 15.4). Before that change 63
+were masked (run r28).
 
 In the released levels shifting can make a register file read and write
 one word at one edge, because their macro enables are live in
@@ -522,7 +531,7 @@ are filled with random words once, before the first load, and never again,
 no flop is masked for a macro, a collision or an unknown macro access fails,
 and after every load and capture all 1,548 macro words and read data
 registers must equal the RTL's, which starts from the same fill. The RTL
-is that of the level, with ECO 2. In run r28 seeds 1 to 3 passed in both
+is that of the level, with ECO 2. In run r35 seeds 1 to 3 passed in both
 builds with 0 mismatches. The same strict run on a released database
 failed at seed 2 (run r17).
 
@@ -581,12 +590,12 @@ Step   Action
 8.2 Cycle count
 ---------------
 
-The run was simulated on the final netlist of run r28 (``7_eco.v``), with
+The run was simulated on the final netlist of run r35 (``7_eco.v``), with
 ``core_clk`` at 0.938 ns, TCK at 20 ns and ``ahb_hclk`` at 2.5 ns. The status
 scans read the words below, counted in ``core_clk`` cycles from the end of the
 MBIST_CTRL scan to the end of each status scan. The four-state build and the
 two-state build from a random start read the same words at the same cycles,
-both in ``make test-notes`` and in the own check of run r28.
+both in ``make test-notes`` and in the own check of run r35.
 
 ====  ===============  ======  =====================
 Scan  core_clk cycle   Status  Meaning
@@ -713,11 +722,12 @@ a clock-to-Q delay of its own or SDF timing. Verilator also needs
 released RTL with ``eco/eco1_rtl.patch`` and ``eco/eco2_rtl.patch``) laid
 out anew in a die of 254.88 x 63.72 um, 77% of the released die
 (specification, section 13). Its figures come from its layout with ECO 2,
-run r29. For the chip it differs from ``delphinium_cdr_eco1`` in its
+run r36. For the chip it differs from ``delphinium_cdr_eco1`` in its
 outline, pin positions, bumps and straps, grid, clock latency, chain order
 and timing views. Its ports, registers, modes, port budgets, TAP
 instructions and BIST are those of the ECO levels, and sections 5 to 8 hold
-for it with its own tables. Its
+for it with its own tables. Its chains hold 635 to 643 flops, and a load
+takes 642 shift cycles, since chain 8 holds 643 with ``u_tap.tdo_q``. Its
 hand-off views are written into ``build/flow_compact/handoff`` by ``make
 views OUTLINE=compact``, with the chain file of its own layout. The tables
 below are written by ``make integration-tables OUTLINE=compact`` into
@@ -751,9 +761,9 @@ each bump on its rail.
    :start-after: .. grid begin
    :end-before: .. grid end
 
-Sign-off fed each rail at its 60 points and read 2.13% of drop on VDD and
-2.21% on VSS at 100.88 mW, the power of the full-rate window (run r29).
-Scaled to 1.25 times that power, the drops are 2.67% and 2.77%.
+Sign-off fed each rail at its 60 points and read 2.14% of drop on VDD and
+2.21% on VSS at 100.60 mW, the power of the full-rate window (run r36).
+Scaled to 1.25 times that power, the drops are 2.68% and 2.77%.
 
 9.2 Pins
 --------
@@ -777,29 +787,29 @@ Measured as in section 5.1, on the compact level's final database.
 9.4 BIST status and TAP streams of the shipping netlists
 --------------------------------------------------------
 
-``make test-notes`` was run on the final netlists of runs r28 and r29. The
-tables of ``delphinium_cdr_eco1`` (run r28) are those of sections 8.3 and
-8.4. They equal those of the released netlist of run r12 in every row, and
-only the run named in the captions differs (compared line by line). Those
-of ``delphinium_cdr_compact`` (run r29) are in
+``make test-notes`` was run on the final netlists of runs r34, r35 and
+r36. The tables of ``delphinium_cdr_eco1`` (run r35) are those of sections
+8.3 and 8.4. They equal those of the released netlist of run r12 in every
+row, and only the run named in the captions differs (compared line by
+line). Those of ``delphinium_cdr_compact`` (run r36) are in
 ``doc/integration_test_tables_compact.rst`` and equal those of sections 8.3
 and 8.4 in every row in the same way.
 
-The tables of ``delphinium_cdr_1200_eco1`` in
-``doc/integration_test_tables_1200_eco1.rst`` still come from its ECO 1
-netlist of run r18, which no longer ships, and ``make test-notes`` has not
-been run on the netlist of run r31. The own check of run r31 ran the BIST
-through the TAP on the new netlist in both builds, with ``core_clk`` at
-0.8333 ns, and read done with no macro failed after 3,261 ``core_clk``
-cycles, so that the sixth status scan in place of the seventh reads it, as
-the r18 tables show. The planted faults and the TAP streams were not run
-on it.
+The tables of ``delphinium_cdr_1200_eco1`` (run r34) are in
+``doc/integration_test_tables_1200_eco1.rst``. With ``core_clk`` at
+0.8333 ns, done with no macro failed is read after 3,261 ``core_clk``
+cycles, in the sixth status scan in place of the seventh. The cycle count
+and the number and steps of the last scan are all that differ from the
+tables of sections 8.3 and 8.4, and the tables equal those of the level's
+ECO 1 netlist of run r18 in every row. The own check of run r34 read the same
+cycles in both builds.
 
-The level's sign-off in run r31 failed, so it is not ready to ship. The
-testbench's locked ``underrun`` run fails on its RTL and netlists at
-1.2 GHz (lane 0, segment 0 skipped 2 slots with prompt returns), the drop
-on VSS is 2.42% against 2.4% (section 3), and 10 pins read up to 543 ps of
-slew at SS against the 320 ps limit.
+Every check of that level's sign-off passed in run r34, the testbench's
+locked ``underrun`` run at 1.2 GHz among them, with +31.1 ps of setup at SS
+and +5.8 ps of hold at FF. The run still read FAIL, because the row of
+``signoff/pending`` for the earlier drop on VSS had no miss left to cover.
+That row was removed, and run r38, the same layout signed off again, gave
+SIGNOFF PASS with the same figures (``runs/r34_r38_eco2_access.rst``).
 
 10. The low-power level
 =======================
@@ -808,12 +818,12 @@ slew at SS against the 320 ps limit.
 compact outline of section 9, with clock gates inside the memory wrappers
 that stop each macro clock pin between accesses and gates on the lane
 holding FIFO entries and the register map (specification, section 14). Its
-figures come from its layout with ECO 2, run r30. Its
+figures come from its layout with ECO 2, run r37. Its
 ports, registers, modes, port budgets, TAP instructions and BIST are those
 of the ECO levels, and its outline, pins, bumps and straps are those of
 section 9. It differs for the chip in its clock latency, chain order and
-timing views, and in its power: 75.51 mW over the full-rate window of
-section 3, against 100.88 mW for the compact level (run r29). Its hand-off
+timing views, and in its power: 75.60 mW over the full-rate window of
+section 3, against 100.60 mW for the compact level (run r36). Its hand-off
 views are written into ``build/flow_lowpower/handoff`` by ``make views
 OUTLINE=lowpower``, and its tables of bumps, pins and latency by ``make
 integration-tables OUTLINE=lowpower`` into
@@ -827,23 +837,24 @@ read clock pins draw 21.94 mW and the RAMs' clock pins 11.47 mW, against
 22.94 and 11.47 mW in the compact level, while the write gates bring the
 banks' write clock pins from 22.94 to 2.85 mW. The chip's power budget
 should allow the full-rate figure for every copy that can run at full
-rate. Sign-off read 1.41% of drop on VDD and 1.77% on VSS at that power.
+rate. Sign-off read 1.41% of drop on VDD and 1.79% on VSS at that power.
 
 10.1 Clock latency
 ------------------
 
-The macro pins' latency runs through their clock gates. The latency of the
-layout of run r30 has not been measured yet. The table in
-``doc/integration_tables_lowpower.rst`` still comes from run r25, whose
-layout no longer ships, so it is not given here until ``make
-integration-tables OUTLINE=lowpower`` has written it from run r30.
+Measured as in section 5.1, on the low-power level's final database. The
+macro pins' latency runs through their clock gates.
+
+.. include:: integration_tables_lowpower.rst
+   :start-after: .. latency begin
+   :end-before: .. latency end
 
 10.2 Scan
 ---------
 
 The chains of section 7 hold for the level with the chain file of its own
-layout (``scan_chains.txt`` of its hand-off views). In run r30 the chains
-hold 636 to 644 flops, so a load takes 644 shift cycles, and the
+layout (``scan_chains.txt`` of its hand-off views). In run r37 the chains
+hold 639 or 640 flops, so a load takes 640 shift cycles, and the
 falling-edge flop ``u_tap.tdo_q`` is in chain 5. The macro gates' test
 enables are tied low, so no macro sees a clock edge in shift, and in
 capture the macros see only the edges of their reads; the macros' contents
@@ -855,12 +866,10 @@ them.
 10.3 BIST status and TAP streams
 --------------------------------
 
-``make test-notes OUTLINE=lowpower`` has not been run on the netlist of run
-r30. The tables in ``doc/integration_test_tables_lowpower.rst`` come from
-the netlist of run r25, which no longer ships, and equal those of sections
-8.3 and 8.4 in every row but the run and the netlist's hash in the
-captions. The own check of run r30 ran the BIST through the TAP on the new
-netlist in both builds and read the status words of section 8.2 at the
-same cycles, with done and no macro failed after 3,348 ``core_clk``
-cycles, as in the other levels at 1.0667 GHz. The planted faults and the
-TAP streams were not run on it.
+``make test-notes OUTLINE=lowpower`` was run on the final netlist of run
+r37. Its tables in ``doc/integration_test_tables_lowpower.rst`` equal those
+of sections 8.3 and 8.4 in every row, and only the run named in the
+captions differs. The own check of run r37 read the status words of
+section 8.2 at the same cycles in both builds, with done and no macro
+failed after 3,348 ``core_clk`` cycles, as in the other levels at
+1.0667 GHz.
