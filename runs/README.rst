@@ -71,6 +71,11 @@ r30  sign-off      44,885 cells  +33.5     0         +4.2       0         0     
 r31  sign-off      45,330 cells  +23.7     0         +4.5       0         0        7,791            r27_r31_eco2.rst
 r32  sign-off      44,234 cells  +57.9     0         +5.5       0         0        7,651            r27_r31_eco2.rst
 r33  sign-off      44,654 cells  +30.6     0         +5.1       0         0        7,653            r27_r31_eco2.rst
+r34  sign-off      45,276 cells  +31.1     0         +5.8       0         0        7,779            r34_r38_eco2_access.rst
+r35  sign-off      44,874 cells  +71.6     0         +4.7       0         0        7,779            r34_r38_eco2_access.rst
+r36  sign-off      44,874 cells  +11.2     0         +3.9       0         0        7,763            r34_r38_eco2_access.rst
+r37  sign-off      45,347 cells  +51.9     0         +3.8       0         0        8,064            r34_r38_eco2_access.rst
+r38  sign-off      45,276 cells  +31.1     0         +5.8       0         0        7,779            r34_r38_eco2_access.rst
 ===  ============  ============  ========  ========  =========  ========  =======  ===============  =======================
 
 Setup and hold of r01 and r02 are the router's own figures after the repair
@@ -147,5 +152,13 @@ PASS), r30 the low-power level (SIGNOFF OPEN on its power goal) and r31 the
 1.2 GHz ECO level (SIGNOFF FAIL on a locked bench run at its period and on
 the drop). r32 is the released level ``delphinium_cdr`` rebuilt and signed
 off again under the limits that read the full-rate window (SIGNOFF PASS),
-and r33 the released 1.2 GHz grade (SIGNOFF OPEN on its drop). Setup and hold are sign-off's, the cell
-area its placed cells'.
+and r33 the released 1.2 GHz grade (SIGNOFF OPEN on its drop).
+
+r34 to r38 are the four shipping levels laid out again after the register
+block took the AHB access in its start cycle, each signed off in one
+working build: r34 the 1.2 GHz ECO level with its denser M6 grid (every
+check passed; FAIL only on a pending row with nothing left to cover), r35
+the 1.0667 GHz ECO level (SIGNOFF PASS), r36 the compact level (SIGNOFF
+PASS), r37 the low-power level (SIGNOFF OPEN on its power goal) and r38 the
+layout of r34 signed off again without that row (SIGNOFF PASS). Setup and
+hold are sign-off's, the cell area its placed cells'.

@@ -42,86 +42,86 @@ delphinium_cdr_1200,synth_cells,44654
 delphinium_cdr_1200,timed_endpoints,94408
 delphinium_cdr_1200,wire_length_um,424275
 delphinium_cdr_1200_eco1,bench_bist_cycles,3933
-delphinium_cdr_1200_eco1,bench_cycles,25449
-delphinium_cdr_1200_eco1,bench_full_rate_from_ns,19208.3
-delphinium_cdr_1200_eco1,bench_full_rate_to_ns,20837.9
+delphinium_cdr_1200_eco1,bench_cycles,23746
+delphinium_cdr_1200_eco1,bench_full_rate_from_ns,17810.5
+delphinium_cdr_1200_eco1,bench_full_rate_to_ns,19448.5
 delphinium_cdr_1200_eco1,bench_lock_rms_error,5.299
-delphinium_cdr_1200_eco1,bench_settled_fraction,0.888363
+delphinium_cdr_1200_eco1,bench_settled_fraction,0.886896
 delphinium_cdr_1200_eco1,bench_symbols_per_lane_cycle,1
-delphinium_cdr_1200_eco1,cell_area_um2,7790.53
+delphinium_cdr_1200_eco1,cell_area_um2,7779.09
 delphinium_cdr_1200_eco1,core_area_um2,20320.7
 delphinium_cdr_1200_eco1,die_area_um2,21100.5
-delphinium_cdr_1200_eco1,excepted_endpoints,818
+delphinium_cdr_1200_eco1,excepted_endpoints,6512
 delphinium_cdr_1200_eco1,exceptions,25
-delphinium_cdr_1200_eco1,hold_slack_ns,0.004473
+delphinium_cdr_1200_eco1,hold_slack_ns,0.005783
 delphinium_cdr_1200_eco1,max_delays_ns,23.3333
 delphinium_cdr_1200_eco1,multicycles,3
 delphinium_cdr_1200_eco1,period_ns,0.8333
-delphinium_cdr_1200_eco1,power_mw,113.412
-delphinium_cdr_1200_eco1,setup_slack_ns,0.02365
-delphinium_cdr_1200_eco1,synth_cells,45330
-delphinium_cdr_1200_eco1,timed_endpoints,95716
-delphinium_cdr_1200_eco1,wire_length_um,425378
+delphinium_cdr_1200_eco1,power_mw,113.447
+delphinium_cdr_1200_eco1,setup_slack_ns,0.031114
+delphinium_cdr_1200_eco1,synth_cells,45276
+delphinium_cdr_1200_eco1,timed_endpoints,95711
+delphinium_cdr_1200_eco1,wire_length_um,424749
 delphinium_cdr_compact,bench_bist_cycles,3945
-delphinium_cdr_compact,bench_cycles,24253
-delphinium_cdr_compact,bench_full_rate_from_ns,20507
-delphinium_cdr_compact,bench_full_rate_to_ns,22349.3
+delphinium_cdr_compact,bench_cycles,22094
+delphinium_cdr_compact,bench_full_rate_from_ns,18519.4
+delphinium_cdr_compact,bench_full_rate_to_ns,20361.6
 delphinium_cdr_compact,bench_lock_rms_error,5.299
 delphinium_cdr_compact,bench_settled_fraction,0.886896
 delphinium_cdr_compact,bench_symbols_per_lane_cycle,1
-delphinium_cdr_compact,cell_area_um2,7740.67
+delphinium_cdr_compact,cell_area_um2,7762.77
 delphinium_cdr_compact,core_area_um2,15557.4
 delphinium_cdr_compact,die_area_um2,16241
-delphinium_cdr_compact,excepted_endpoints,836
+delphinium_cdr_compact,excepted_endpoints,6506
 delphinium_cdr_compact,exceptions,25
-delphinium_cdr_compact,hold_slack_ns,0.003814
+delphinium_cdr_compact,hold_slack_ns,0.003923
 delphinium_cdr_compact,max_delays_ns,23.4375
 delphinium_cdr_compact,multicycles,3
 delphinium_cdr_compact,period_ns,0.9375
-delphinium_cdr_compact,power_mw,100.875
-delphinium_cdr_compact,setup_slack_ns,0.048941
-delphinium_cdr_compact,synth_cells,44696
-delphinium_cdr_compact,timed_endpoints,95724
-delphinium_cdr_compact,wire_length_um,389024
+delphinium_cdr_compact,power_mw,100.597
+delphinium_cdr_compact,setup_slack_ns,0.011223
+delphinium_cdr_compact,synth_cells,44874
+delphinium_cdr_compact,timed_endpoints,95703
+delphinium_cdr_compact,wire_length_um,372640
 delphinium_cdr_eco1,bench_bist_cycles,3945
-delphinium_cdr_eco1,bench_cycles,24253
-delphinium_cdr_eco1,bench_full_rate_from_ns,20507
-delphinium_cdr_eco1,bench_full_rate_to_ns,22349.3
+delphinium_cdr_eco1,bench_cycles,22094
+delphinium_cdr_eco1,bench_full_rate_from_ns,18519.4
+delphinium_cdr_eco1,bench_full_rate_to_ns,20361.6
 delphinium_cdr_eco1,bench_lock_rms_error,5.299
 delphinium_cdr_eco1,bench_settled_fraction,0.886896
 delphinium_cdr_eco1,bench_symbols_per_lane_cycle,1
-delphinium_cdr_eco1,cell_area_um2,7754.39
+delphinium_cdr_eco1,cell_area_um2,7778.77
 delphinium_cdr_eco1,core_area_um2,20320.7
 delphinium_cdr_eco1,die_area_um2,21100.5
-delphinium_cdr_eco1,excepted_endpoints,824
+delphinium_cdr_eco1,excepted_endpoints,6566
 delphinium_cdr_eco1,exceptions,25
-delphinium_cdr_eco1,hold_slack_ns,0.003943
+delphinium_cdr_eco1,hold_slack_ns,0.004651
 delphinium_cdr_eco1,max_delays_ns,23.4375
 delphinium_cdr_eco1,multicycles,3
 delphinium_cdr_eco1,period_ns,0.9375
-delphinium_cdr_eco1,power_mw,100.852
-delphinium_cdr_eco1,setup_slack_ns,0.070156
-delphinium_cdr_eco1,synth_cells,44696
-delphinium_cdr_eco1,timed_endpoints,95720
-delphinium_cdr_eco1,wire_length_um,397708
+delphinium_cdr_eco1,power_mw,100.798
+delphinium_cdr_eco1,setup_slack_ns,0.071603
+delphinium_cdr_eco1,synth_cells,44874
+delphinium_cdr_eco1,timed_endpoints,95723
+delphinium_cdr_eco1,wire_length_um,412697
 delphinium_cdr_lowpower,bench_bist_cycles,3945
-delphinium_cdr_lowpower,bench_cycles,24253
-delphinium_cdr_lowpower,bench_full_rate_from_ns,20507
-delphinium_cdr_lowpower,bench_full_rate_to_ns,22349.3
+delphinium_cdr_lowpower,bench_cycles,22094
+delphinium_cdr_lowpower,bench_full_rate_from_ns,18519.4
+delphinium_cdr_lowpower,bench_full_rate_to_ns,20361.6
 delphinium_cdr_lowpower,bench_lock_rms_error,5.299
 delphinium_cdr_lowpower,bench_settled_fraction,0.886896
 delphinium_cdr_lowpower,bench_symbols_per_lane_cycle,1
-delphinium_cdr_lowpower,cell_area_um2,7973.2
+delphinium_cdr_lowpower,cell_area_um2,8064.21
 delphinium_cdr_lowpower,core_area_um2,15557.4
 delphinium_cdr_lowpower,die_area_um2,16241
-delphinium_cdr_lowpower,excepted_endpoints,834
+delphinium_cdr_lowpower,excepted_endpoints,6566
 delphinium_cdr_lowpower,exceptions,25
-delphinium_cdr_lowpower,hold_slack_ns,0.004201
+delphinium_cdr_lowpower,hold_slack_ns,0.003807
 delphinium_cdr_lowpower,max_delays_ns,23.4375
 delphinium_cdr_lowpower,multicycles,3
 delphinium_cdr_lowpower,period_ns,0.9375
-delphinium_cdr_lowpower,power_mw,75.5071
-delphinium_cdr_lowpower,setup_slack_ns,0.033471
-delphinium_cdr_lowpower,synth_cells,44885
-delphinium_cdr_lowpower,timed_endpoints,94730
-delphinium_cdr_lowpower,wire_length_um,398792
+delphinium_cdr_lowpower,power_mw,75.6021
+delphinium_cdr_lowpower,setup_slack_ns,0.051874
+delphinium_cdr_lowpower,synth_cells,45347
+delphinium_cdr_lowpower,timed_endpoints,94715
+delphinium_cdr_lowpower,wire_length_um,410128
