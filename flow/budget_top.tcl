@@ -258,6 +258,10 @@ if {$view eq "model"} {
     #   set_case_analysis is left out because the model was written without
     #   it, so each mode here differs in clocks and budgets only.
     #   set_timing_derate is already inside the model's arcs.
+    #   set_max_delay from a port to a register inside the block (the AHB
+    #   reset pin to the bridge's own synchronizer) bounds a path that lies
+    #   wholly inside the block, which its sign-off and the netlist read-back
+    #   below time; the model has no pin for that register.
     set budgets {}
     set cut_hold {}
     foreach mode $modes {
@@ -265,6 +269,10 @@ if {$view eq "model"} {
         foreach command [sdc_commands [handoff_sdc $mode]] {
             if {[regexp {^\s*(current_design|set_propagated_clock|set_case_analysis|set_timing_derate)\M} $command]} continue
             regsub {\s+-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $command {} command
+            if {[regexp {^set_max_delay\s.*-from\s+\[get_ports\s+\{\S+\}\]\s+-to\s+\[get_cells\s} $command]} {
+                puts "budget top $corner $mode: inside the block, left out: $command"
+                continue
+            }
             if {[regexp {get_(pins|cells|nets|lib_cells|lib_pins)\M} $command]} {
                 error "budget top: [file tail [handoff_sdc $mode]] names an object inside the block: $command"
             }
