@@ -27,7 +27,8 @@ captions name.
 
 ``make views ECO=eco1`` writes the hand-off views of the level's final
 database ``7_eco``, which sign-off judges, into ``build/flow_eco1/handoff``.
-These views have not yet been written from the layout of run r35.
+The views of run r35 were written, and read back equal to sign-off's
+slack in every mode at SS, TT and FF.
 
 ====================================  ===============================================
 View                                  Content
@@ -256,12 +257,15 @@ on an AHB address input (``ahb_haddr[10]``).
 
 ``make budget-top`` times a top around the block's Liberty models at SS and
 FF with these budgets, and reads the same ports back on the hand-off
-netlist and parasitics. It has not been run on the layouts with ECO 2
-(runs r27 to r31 and r34 to r37), whose views have not been written. On
-the released levels' netlists, in run r16, every interface met its budget
-in every mode at both corners. The tightest were the sample
-inputs, with 82.1 ps of setup at SS and 6.7 ps of hold at FF (30.6 ps and
-6.6 ps in the 1.2 GHz grade). The models
+netlist and parasitics. On the views of run r35 every interface met its
+budget on the netlist in every mode at both corners, but for two rows in
+which case analysis blocks every path from the port, and 25 of the 120
+rows were pessimistic on the model only. The tightest were the sample
+inputs, with 71.6 ps of setup at SS and 6.8 ps of hold at FF (31.1 ps and
+13.0 ps in the 1.2 GHz ECO level, run r34). The bound of ``ahb_hresetn``
+to the bridge's own synchronizer (above) names a register inside the
+block, so the top leaves it out, and only the netlist read-back and
+sign-off time it. The models
 are written without case analysis, so they show ``core_rst_n`` (func and
 bist at SS), ``scan_en`` and ``scan_mode`` as misses that the netlist does
 not have. With ideal clocks at the block's pins the models also read input
@@ -309,9 +313,8 @@ Signal routing              M2 to M7 inside the block (clock nets M4 to M7); M1 
                             only the cells' pins
 Supply                      M8 and M9 only; the M9 straps are the supply pins
 Abstract                    obstructs M1 to M9 over the whole outline, as
-                            ``make views`` wrote it from run r10 (not yet written
-                            from run r35), so the chip routes nothing across the
-                            block
+                            ``make views`` wrote it from run r35, so the chip
+                            routes nothing across the block
 Signal pin access           from outside the outline, on M5 at the north and south
                             edges and on M4 at the west edge
 Core                        1.08 um inside the die on every side

@@ -133,5 +133,29 @@ Wire length (um)    424,749         412,697    372,640       410,128        424,
 Verdict             FAIL (row)      PASS       PASS          OPEN (power)   PASS
 ==================  ==============  =========  ============  =============  ==============
 
-Not run on these layouts: the hand-off views and their read-back, and one
-``make signoff`` or ``make release`` call over the six levels.
+After sign-off
+==============
+
+The own checks (``make level-post-signoff``) passed at every level. The
+hand-off views and their read-back were then made in the same build with
+``make views readback``. The trial top first stopped on the AHB reset
+pin's bound to the bridge's own synchronizer, a hand-off constraint that
+names a register inside the block; it now leaves that line out and logs
+it (``flow/budget_top.tcl``). No read-back endpoint was left unconstrained,
+and no budget-top row read a miss on the netlist.
+
+==============================  ===========  ================================  ======================
+Level                           Own checks   Read-back against sign-off        Budget top (rows)
+==============================  ===========  ================================  ======================
+``delphinium_cdr_1200_eco1``    12 of 12     12 of 12 within 0.001 ps          93 met, 23 pessimistic,
+                                                                               4 no model check
+``delphinium_cdr_eco1``         12 of 12     12 of 12 within 0.001 ps          91 met, 25 pessimistic,
+                                                                               4 no model check
+``delphinium_cdr_compact``      12 of 12     12 of 12 within 0.001 ps          94 met, 22 pessimistic,
+                                                                               4 no model check
+``delphinium_cdr_lowpower``     12 of 12     12 of 12 within 0.001 ps          93 met, 23 pessimistic,
+                                                                               4 no model check
+==============================  ===========  ================================  ======================
+
+Not run on these layouts: one ``make signoff`` or ``make release`` call
+over the six levels.
